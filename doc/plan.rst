@@ -276,9 +276,11 @@ victims, dirty eviction data, and write or snoop data that the SLC cannot keep)
 on its way to AXI W, and one is freed when its W beats are accepted. An entry
 picks its buffer before it sends CompDBIDResp or a snoop that can return data,
 and no buffer is reserved at issue. RXDAT can write one beat into a fill buffer
-and one into a writeback buffer in the same cycle. A dirty victim is read out of
-its way into a writeback buffer in a free macro cycle, before the fill that
-replaces it is written.
+and one into a writeback buffer in the same cycle. Every buffer write is
+registered at the buffers and lands a cycle after it is presented, which no
+reader sees, because a beat is read no sooner than two cycles after its write.
+A dirty victim is read out of its way into a writeback buffer in a free macro
+cycle, before the fill that replaces it is written.
 
 
 Clocks, resets and modes
@@ -350,11 +352,22 @@ TT.
 
 Each unit's clock therefore comes through its own ``clock_gate``, placed at the
 end of the clock trunk near the root and enabled only while the unit holds
-work. An inbound ``flitpend`` opens the gates of the CHI link and request
-pipeline a cycle before the flit arrives. Register banks below the unit gates
-get Yosys clock gates on their enables. Only valid bits, credit counters, busy
-detection and the reset and register logic run ungated. Gates placed near the
-root keep the gated branches balanced against the 80 ps skew limit.
+work. Below a gate stands most of the tree, so at SS the gate sees its clock
+about 600 ps before the unit's registers do, and its enable has that much less
+time than a path between registers. Every enable is therefore an OR of
+registered valid and busy flags, never a decision such as an issue or a buffer
+write. A gate also opens for the registered valid state of the units that feed
+it, such as the request queue's head for the request pipeline, the snoop filter
+and the tracker. The CHI link's gate opens on the registered inbound
+``flitpend``, which the partner raises in the cycle before each flit. An
+outbound credit that arrives while that gate is closed is held for a cycle in a
+register of its own, and the AXI master counts the bursts and writes that
+memory still owes, so that R and B beats find its gate open. Reset opens every
+gate from the ``rst_n`` pin and keeps it open from a register until two cycles
+after release. Apart from these few registers, only the reset and register
+logic run ungated. Register banks below the unit gates get Yosys clock gates on
+their enables. Gates placed near the root keep the gated branches balanced
+against the 80 ps skew limit.
 
 At most 35% of the cells may be SLVT. The macros have no power model, so the IR
 analysis takes the stated estimates of 5 mW for each fakeram7_256x256 and

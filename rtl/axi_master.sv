@@ -69,6 +69,7 @@ module axi_master
   output logic [AXI_ID_W-1:0]   b_id,
   output logic                  b_error,
 
+  output logic                  responses_due,
   output logic                  busy
 );
 
@@ -181,7 +182,8 @@ module axi_master
   logic [QUEUE_INDEX_W-1:0]    write_head;
   logic [QUEUE_INDEX_W-1:0]    write_tail;
   logic [QUEUE_INDEX_W:0]      write_count;
-  logic [QUEUE_INDEX_W:0]      write_count_next;
+  logic [QUEUE_INDEX_W:0]      write_count_kept;
+  logic [QUEUE_INDEX_W:0]      write_count_popped;
   logic                        write_waiting;
   logic                        write_push;
   logic                        write_pop;
@@ -192,8 +194,10 @@ module axi_master
   logic                        w_done;
 
   assign write_push = aw_valid && aw_ready;
+  // both counts are formed ahead of write_pop, which waits for axi_wready
   assign write_pop = w_load && write_beat;
-  assign write_count_next = write_count + (QUEUE_INDEX_W + 1)'(write_push) - (QUEUE_INDEX_W + 1)'(write_pop);
+  assign write_count_kept = write_count + (QUEUE_INDEX_W + 1)'(write_push);
+  assign write_count_popped = write_count_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,8 +208,8 @@ module axi_master
     end else begin
       write_head <= write_head + QUEUE_INDEX_W'(write_pop);
       write_tail <= write_tail + QUEUE_INDEX_W'(write_push);
-      write_count <= write_count_next;
-      write_waiting <= write_count_next != '0;
+      write_count <= write_pop ? write_count_popped : write_count_kept;
+      write_waiting <= write_pop ? write_count_popped != '0 : write_count_kept != '0;
     end
   end
 
@@ -284,8 +288,7 @@ module axi_master
   end
 
   // busy
-  assign busy = !rst_n
-    || axi_arvalid
+  assign busy = axi_arvalid
     || ar_held
     || axi_awvalid
     || aw_held
@@ -294,5 +297,29 @@ module axi_master
     || wb_release_valid
     || r_valid
     || b_valid;
+
+  // bursts and writes that memory still owes a response
+  // The count holds the unit's gate open for R and B beats, whose pins arrive too late for the gate.
+  localparam int OPEN_W = $clog2(TRACKER_ENTRIES + 1);
+
+  logic [OPEN_W-1:0] reads_open;
+  logic [OPEN_W-1:0] reads_open_next;
+  logic [OPEN_W-1:0] writes_open;
+  logic [OPEN_W-1:0] writes_open_next;
+
+  assign reads_open_next = reads_open + OPEN_W'(axi_arvalid && axi_arready) - OPEN_W'(axi_rvalid && axi_rready && axi_rlast);
+  assign writes_open_next = writes_open + OPEN_W'(axi_awvalid && axi_awready) - OPEN_W'(axi_bvalid && axi_bready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_open <= '0;
+      writes_open <= '0;
+      responses_due <= 1'b0;
+    end else begin
+      reads_open <= reads_open_next;
+      writes_open <= writes_open_next;
+      responses_due <= reads_open_next != '0 || writes_open_next != '0;
+    end
+  end
 
 endmodule

@@ -88,60 +88,101 @@ module chi_link
   assign chi_txsnp_flitpend = link_up;
   assign chi_txdat_flitpend = link_up;
 
-  // request queue, entry 0 is the head
-  chi_req_t [REQ_QUEUE_DEPTH-1:0] request_queue;
-  chi_req_t [REQ_QUEUE_DEPTH-1:0] request_shifted;
-  logic [REQ_QUEUE_DEPTH-1:0]     request_filled;
-  logic [REQ_QUEUE_DEPTH-1:0]     request_kept;
-  logic [REQ_QUEUE_DEPTH-1:0]     request_slot;
-  logic                           request_push;
-  logic                           request_recycle;
+  // request queue, a head register with a ring behind it
+  // req_pop arrives late from the issue decision, so only the head and the ring's
+  // pointers see it, each as a last select. The ring is written from the pins whether
+  // or not it keeps the flit, into a slot that the credits keep free, and a flit that
+  // finds the ring empty and the head free goes straight to the head, so it reaches the
+  // head in one cycle.
+  localparam int RING_DEPTH = REQ_QUEUE_DEPTH - 1;
+  localparam int RING_INDEX_W = $clog2(RING_DEPTH);
 
-  assign request_kept = req_pop ? request_filled >> 1 : request_filled;
-  assign request_slot = ~request_kept & {request_kept[REQ_QUEUE_DEPTH-2:0], 1'b1};
-  assign request_shifted = {request_queue[REQ_QUEUE_DEPTH-1], request_queue[REQ_QUEUE_DEPTH-1:1]};
+  chi_req_t                  request_queue_head;
+  chi_req_t [RING_DEPTH-1:0] request_queue_ring;
+  logic                      request_head_valid;
+  logic [RING_INDEX_W-1:0]   ring_read;
+  logic [RING_INDEX_W-1:0]   ring_write;
+  logic [RING_INDEX_W:0]     ring_count;
+  logic [RING_INDEX_W:0]     ring_count_held;
+  logic [RING_INDEX_W:0]     ring_count_freed;
+  logic                      ring_empty;
+  logic                      head_free;
+  logic                      head_from_ring;
+  logic                      head_from_pins;
+  logic                      ring_push;
+  logic                      request_push;
+  logic                      request_recycle;
+
+  function automatic logic [RING_INDEX_W-1:0] ring_next(input logic [RING_INDEX_W-1:0] index);
+    ring_next = index == RING_INDEX_W'(RING_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
   assign request_push = chi_rxreq_flitv && rxreq_flit.opcode != REQ_LCRD_RETURN;
+  assign ring_empty = ring_count == '0;
+  assign head_free = !request_head_valid || req_pop;
+  assign head_from_ring = head_free && !ring_empty;
+  assign head_from_pins = head_free && ring_empty && request_push;
+  assign ring_push = request_push && !head_from_pins;
+  assign ring_count_held = ring_count + (RING_INDEX_W + 1)'(request_push);
+  assign ring_count_freed = ring_empty ? '0 : ring_count_held - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_filled <= '0;
+      request_head_valid <= 1'b0;
+      ring_read <= '0;
+      ring_write <= '0;
+      ring_count <= '0;
       request_recycle <= 1'b0;
     end else begin
-      request_filled <= request_push ? request_kept | request_slot : request_kept;
+      request_head_valid <= !head_free || !ring_empty || request_push;
+      if (head_from_ring) begin
+        ring_read <= ring_next(ring_read);
+      end
+      if (ring_push) begin
+        ring_write <= ring_next(ring_write);
+      end
+      ring_count <= head_free ? ring_count_freed : ring_count_held;
       request_recycle <= chi_rxreq_flitv && !request_push;
     end
   end
 
-  // the pins write straight into the first free entry, so a flit reaches the head in one cycle
   always_ff @(posedge clk) begin
-    for (int i = 0; i < REQ_QUEUE_DEPTH; i++) begin
-      if (chi_rxreq_flitv && request_slot[i]) begin
-        request_queue[i] <= rxreq_flit;
-      end else if (req_pop) begin
-        request_queue[i] <= request_shifted[i];
-      end
+    if (chi_rxreq_flitv) begin
+      request_queue_ring[ring_write] <= rxreq_flit;
+    end
+    if (head_free) begin
+      request_queue_head <= ring_empty ? rxreq_flit : request_queue_ring[ring_read];
     end
   end
 
-  assign req_valid = request_filled[0];
-  assign req_head = request_queue[0];
+  assign req_valid = request_head_valid;
+  assign req_head = request_queue_head;
 
-  // response stage
-  logic rsp_passed;
+  // response stages
+  // A response takes two registers on its way to the tracker, one at the pins and one
+  // for the wire to the entries. Nothing stalls them, so the credit returns from the first.
+  logic     rsp_passed;
+  logic     rsp_pin_valid;
+  chi_rsp_t rsp_pin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rsp_pin_valid <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_passed <= 1'b0;
     end else begin
-      rsp_valid <= chi_rxrsp_flitv && rxrsp_flit.opcode != RSP_LCRD_RETURN;
+      rsp_pin_valid <= chi_rxrsp_flitv && rxrsp_flit.opcode != RSP_LCRD_RETURN;
+      rsp_valid <= rsp_pin_valid;
       rsp_passed <= chi_rxrsp_flitv;
     end
   end
 
   always_ff @(posedge clk) begin
     if (chi_rxrsp_flitv) begin
-      rsp <= rxrsp_flit;
+      rsp_pin <= rxrsp_flit;
+    end
+    if (rsp_pin_valid) begin
+      rsp <= rsp_pin;
     end
   end
 
@@ -179,7 +220,25 @@ module chi_link
     end
   end
 
-  assign dat = data_fifo[data_read_index];
+  // head header, loaded a cycle ahead
+  // The tracker decodes the head's header in the cycle it pops it, so the header comes
+  // from a register rather than through the fifo's read multiplexer. Data still does.
+  localparam int DATA_HEADER_W = DAT_FLIT_W - 256;
+
+  logic [DATA_INDEX_W-1:0]  data_read_next;
+  logic [DATA_HEADER_W-1:0] data_header_next;
+  logic [DATA_HEADER_W-1:0] data_header;
+
+  assign data_read_next = data_read_index + DATA_INDEX_W'(dat_pop);
+  assign data_header_next = data_count == (DATA_INDEX_W + 1)'(dat_pop)
+                          ? rxdat_flit[DATA_HEADER_W-1:0]
+                          : data_fifo[data_read_next][DATA_HEADER_W-1:0];
+
+  always_ff @(posedge clk) begin
+    data_header <= data_header_next;
+  end
+
+  assign dat = {data_fifo[data_read_index].data, data_header};
 
   // inbound credit grants, one per cycle
   logic [3:0] rxreq_owed;
@@ -277,9 +336,9 @@ module chi_link
   end
 
   // busy
-  assign busy = !rst_n
-    || req_valid
+  assign busy = req_valid
     || dat_valid
+    || rsp_pin_valid
     || rsp_valid
     || rsp_passed
     || request_recycle

@@ -114,9 +114,17 @@ module slc_slice
     .rst_n  (reg_rst_n_sync)
   );
 
-  // gates stay open for one cycle after release, so that every unit leaves reset on a clock edge
-  logic reset_hold;
-  logic reset_settled;
+  // reset hold for the gates
+  // Every gate stays open through reset and two cycles beyond, so that each unit is reset and
+  // leaves reset on a clock edge. The pin opens the gates at once, and a register for each gate
+  // holds them open until reset_sync has released, because the synchronized reset reaches the
+  // gates too late through its tree. The registers are kept apart in synthesis so that each is
+  // placed beside its gate.
+  localparam int GATES = 7;
+
+  logic [GATES-1:0] reset_hold;
+  logic [GATES-1:0] reset_held;
+  logic             reset_settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -126,7 +134,19 @@ module slc_slice
     end
   end
 
-  assign reset_hold = !rst_n_sync || !reset_settled;
+  for (genvar gate = 0; gate < GATES; gate++) begin : gate_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n_sync) begin
+        reset_held[gate] <= 1'b1;
+      end else begin
+        reset_held[gate] <= !reset_settled;
+      end
+    end
+  end
+
+  // one bit a gate, in the order of the unit clocks below
+  assign reset_hold = {GATES{!rst_n}} | reset_held;
 
   // unit clocks
   logic clk_chi_link;
@@ -279,58 +299,76 @@ module slc_slice
   logic                b_error;
 
   // gate enables, held on through reset
+  // The gates stand at the root of the tree and see their clock about 600 ps ahead of the
+  // unit registers, so every enable is a short OR of registers. Of the pins, only rst_n
+  // reaches a gate.
+  logic       flit_pending;
+  logic [2:0] credit_pins;
+  logic [2:0] credit_held;
+  logic [2:0] credit_to_link;
+  logic       axi_responses_due;
+
+  // inbound flits, a cycle ahead
+  always_ff @(posedge clk) begin
+    flit_pending <= chi_rxreq_flitpend | chi_rxrsp_flitpend | chi_rxdat_flitpend;
+  end
+
+  // outbound credits that find the link stopped
+  // A credit that arrives while the link's gate is closed is held and passed on at the next
+  // edge, which it opens. One held credit a channel is enough, because the gate stays open
+  // while one is held and the link then takes the held credit and the pin together.
+  assign credit_pins = {chi_txrsp_lcrdv, chi_txsnp_lcrdv, chi_txdat_lcrdv};
+  assign credit_to_link = credit_pins | credit_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      credit_held <= '0;
+    end else begin
+      credit_held <= credit_pins & (credit_held | {3{!chi_link_enable}});
+    end
+  end
+
   assign chi_link_enable = chi_link_busy
-                         | chi_rxreq_flitpend
-                         | chi_rxreq_flitv
-                         | chi_rxrsp_flitpend
-                         | chi_rxrsp_flitv
-                         | chi_rxdat_flitpend
-                         | chi_rxdat_flitv
-                         | chi_txrsp_lcrdv
-                         | chi_txsnp_lcrdv
-                         | chi_txdat_lcrdv
-                         | txrsp_valid
-                         | txsnp_valid
-                         | txdat_valid
-                         | reset_hold;
+                         | tracker_busy
+                         | flit_pending
+                         | (|credit_held)
+                         | reset_hold[0];
 
   assign req_pipe_enable = req_pipe_busy
                          | req_valid
                          | replay_valid
-                         | reset_hold;
+                         | reset_hold[1];
 
   assign snoop_filter_enable = snoop_filter_busy
-                             | issue_valid
-                             | reset_hold;
+                             | req_valid
+                             | replay_valid
+                             | reset_hold[2];
 
   assign tracker_enable = tracker_busy
                         | req_valid
-                        | issue_valid
                         | rsp_valid
                         | dat_valid
                         | r_valid
                         | b_valid
                         | wb_release_valid
-                        | reset_hold;
+                        | reset_hold[4];
 
   assign data_banks_enable = data_banks_busy
-                           | hit_read_valid
+                           | (look_valid & slc_hit)
                            | bg_valid
-                           | reset_hold;
+                           | reset_hold[3];
 
   assign line_buffers_enable = buffers_busy
-                             | fill_rxdat_we
-                             | fill_axi_we
-                             | wb_rxdat_we
-                             | wb_bank_we
-                             | reset_hold;
+                             | dat_valid
+                             | r_valid
+                             | bg_read_valid
+                             | reset_hold[5];
 
   assign axi_master_enable = axi_master_busy
                            | ar_valid
                            | aw_valid
-                           | axi_rvalid
-                           | axi_bvalid
-                           | reset_hold;
+                           | axi_responses_due
+                           | reset_hold[6];
 
   clock_gate u_cg_chi_link (
     .clk     (clk),
@@ -400,15 +438,15 @@ module slc_slice
     .chi_txrsp_flitpend (chi_txrsp_flitpend),
     .chi_txrsp_flitv    (chi_txrsp_flitv),
     .chi_txrsp_flit     (chi_txrsp_flit),
-    .chi_txrsp_lcrdv    (chi_txrsp_lcrdv),
+    .chi_txrsp_lcrdv    (credit_to_link[2]),
     .chi_txsnp_flitpend (chi_txsnp_flitpend),
     .chi_txsnp_flitv    (chi_txsnp_flitv),
     .chi_txsnp_flit     (chi_txsnp_flit),
-    .chi_txsnp_lcrdv    (chi_txsnp_lcrdv),
+    .chi_txsnp_lcrdv    (credit_to_link[1]),
     .chi_txdat_flitpend (chi_txdat_flitpend),
     .chi_txdat_flitv    (chi_txdat_flitv),
     .chi_txdat_flit     (chi_txdat_flit),
-    .chi_txdat_lcrdv    (chi_txdat_lcrdv),
+    .chi_txdat_lcrdv    (credit_to_link[0]),
     .req_valid          (req_valid),
     .req_head           (req_head),
     .req_pop            (req_pop),
@@ -698,6 +736,7 @@ module slc_slice
     .b_valid          (b_valid),
     .b_id             (b_id),
     .b_error          (b_error),
+    .responses_due    (axi_responses_due),
     .busy             (axi_master_busy)
   );
 

@@ -884,6 +884,7 @@ module tracker
   // inbound data: readouts into a fill buffer take the rxdat port first
   logic          dat_take;
   logic [EB-1:0] dat_entry;
+  logic          dat_in_range;
   logic          dat_entry_ok;
   logic          dat_beat;
   logic          dat_dirty;
@@ -894,7 +895,8 @@ module tracker
   logic          dat_to_wb;
 
   assign dat_entry = dat.txnid[EB-1:0];
-  assign dat_entry_ok = dat.txnid < 8'(N) && valid[dat_entry];
+  assign dat_in_range = dat.txnid < 8'(N);
+  assign dat_entry_ok = dat_in_range && valid[dat_entry];
   assign dat_take = dat_valid && !(bg_read_valid && read_to_fill);
   assign dat_pop = dat_take;
   assign dat_beat = dat.data_id[1];
@@ -903,23 +905,55 @@ module tracker
   assign dat_write = dat_take && dat_entry_ok && dat.opcode == DAT_COPY_BACK_WR_DATA && write_wait[dat_entry];
   assign dat_cluster = cluster_of(dat.srcid, cluster_id);
 
+  // destinations by entry, formed from registers alone so that the head's entry
+  // number selects one bit of each
+  logic [N-1:0] snoop_fill_ready;
+  logic [N-1:0] snoop_wb_ready;
+  logic [N-1:0] write_fill_ready;
+  logic [N-1:0] write_wb_ready;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      snoop_fill_ready[i] = valid[i] && has_fill[i] && snp_fill_any[i];
+      snoop_wb_ready[i] = valid[i] && has_wb[i] && snp_wb_dirty[i];
+      write_fill_ready[i] = valid[i] && write_wait[i] && write_dest[i] == DEST_FILL;
+      write_wb_ready[i] = valid[i] && write_wait[i] && write_dest[i] == DEST_WB;
+    end
+  end
+
   always_comb begin
     dat_to_fill = 1'b0;
     dat_to_wb = 1'b0;
-    if (dat_snoop) begin
-      dat_to_fill = has_fill[dat_entry] && snp_fill_any[dat_entry];
-      dat_to_wb = has_wb[dat_entry] && snp_wb_dirty[dat_entry] && dat_dirty;
+    if (dat_take && dat_in_range && dat.opcode == DAT_SNP_RESP_DATA) begin
+      dat_to_fill = snoop_fill_ready[dat_entry];
+      dat_to_wb = snoop_wb_ready[dat_entry] && dat_dirty;
     end
-    if (dat_write) begin
-      dat_to_fill = write_dest[dat_entry] == DEST_FILL && dat.resp != RESP_I;
-      dat_to_wb = write_dest[dat_entry] == DEST_WB && dat_dirty;
+    if (dat_take && dat_in_range && dat.opcode == DAT_COPY_BACK_WR_DATA) begin
+      dat_to_fill = write_fill_ready[dat_entry] && dat.resp != RESP_I;
+      dat_to_wb = write_wb_ready[dat_entry] && dat_dirty;
+    end
+  end
+
+  // readout data select, registered a cycle ahead
+  // It copies bg_read_valid && read_to_fill from the bank handshake, so that the
+  // select of the wide data multiplexer starts at a register of its own near it.
+  logic bank_fill_first;
+  logic bank_fill_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_fill_first <= 1'b0;
+      bank_fill_select <= 1'b0;
+    end else begin
+      bank_fill_first <= bank_accept && !bg_write && bg_to_fill;
+      bank_fill_select <= (bank_accept && !bg_write && bg_to_fill) || bank_fill_first;
     end
   end
 
   assign fill_rxdat_we = (bg_read_valid && read_to_fill) || dat_to_fill;
   assign fill_rxdat_index = (bg_read_valid && read_to_fill) ? read_buffer : fill_index[dat_entry];
   assign fill_rxdat_beat = (bg_read_valid && read_to_fill) ? bg_read_beat : dat_beat;
-  assign fill_rxdat_data = (bg_read_valid && read_to_fill) ? bg_read_data : dat.data;
+  assign fill_rxdat_data = bank_fill_select ? bg_read_data : dat.data;
   assign wb_rxdat_we = dat_to_wb;
   assign wb_rxdat_index = wb_index[dat_entry];
   assign wb_rxdat_beat = dat_beat;
