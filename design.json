@@ -66,7 +66,8 @@
       "+test=masks",
       "+test=reset_main",
       "+test=reset_reg",
-      "+test=registers"
+      "+test=registers",
+      "+test=review +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,7 +6,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported only faults they could show with a
 failing case. Each finding below has been fixed in the plan, or its reason for
 no fix is given, and is covered by a testbench run (``+test=...``), a protocol
-model of ``make model`` or a flow run.
+model of ``make model`` or a flow run. Findings R14 to R19 came from a later
+read of the plan's ordering rules, tracker and reset sequence, after the RTL had
+been written, and were each worked through the RTL cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +51,8 @@ model of ``make model`` or a flow run.
        for a whole miss, and reserving a writeback buffer at issue tied hit
        throughput to four buffers held until B.
      - High
-     - A matching request takes its own entry, chained behind the line's
-       youngest entry, and is replayed when that entry retires. Line addresses
+     - A matching request takes its own entry, waits for the entries on its
+       line (R15), and is replayed when they have retired. Line addresses
        stay in the tracker until B, writeback buffers hold data only, and no
        buffer is reserved at issue.
      - ``races``, ``random``, pipeline model
@@ -128,6 +130,79 @@ model of ``make model`` or a flow run.
        Cycle 1 must close at the chosen size, and the routed count carries
        5,000 to 13,000 hold buffers on top.
      - First synthesis count, placed timing of cycle 1
+   * - R14
+     - Cluster A's ReadUnique of a line awaits CompAck while B's ReadShared of
+       it waits behind it. C's request evicts the line from the filter, and the
+       eviction waits for A's entry. When that retires, B's request is
+       replayed, finds no filter entry and reads memory without a snoop,
+       although A may have written the line. A dirty SLC victim of the line
+       lets the AXI read pass its write in the same way.
+     - High
+     - Already handled by the RTL, whose replays were matched against evictions.
+       Kept with the wait vector: a replay is matched only against evictions
+       and waits for them, and an eviction waits only for issued entries
+       (plan rules 3 and 6).
+     - ``review`` (``+test=review``), ``races``
+   * - R15
+     - Two ReadShared of a line are answered SC and await CompAck, the second
+       having passed the first. A ReadUnique waits behind the younger only,
+       which acknowledges first, so its SnpUnique reaches the older requester
+       before its CompData and that cluster keeps a stale shared copy. A
+       filter eviction that waits for one of the two has the same fault.
+     - High
+     - Already handled by the RTL, whose replays were matched again against
+       every issued entry. Replaced, to shorten cycle 1, by a wait vector with
+       a bit for every entry on the line, so a request or eviction starts only
+       when all of them have retired (plan rules 2, 4 and 6).
+     - ``review`` (``+test=review``), ``races``
+   * - R16
+     - A WriteBackFull allocates a way, and the plan writes the line's valid
+       tag at *t*\ +3. Its data then arrives with state I and is discarded, so
+       the way holds another line's data under this tag, and a later
+       ReadShared hits it. A snooped ReadShared that gets clean data and does
+       not fill leaves the same false tag.
+     - High
+     - Already handled by the RTL, not by the plan. A way allocated for write
+       data or a snooped fill is written invalid at *t*\ +3, stays locked, and
+       is made valid by an install pass after its bank write. Discarded or
+       clean data leaves it invalid. The plan now says so.
+     - ``review`` (``+test=review``), ``masks``
+   * - R17
+     - A ReadUnique hit whose line another cluster holds has fixed TXDAT
+       slots before the SnpUnique answer, no buffer to wait in, and a tag
+       already invalidated, so another request can refill the way before the
+       data is read.
+     - High
+     - Already handled by the RTL: the hit's fixed-slot beats are suppressed,
+       its way is locked until the line has been read into a fill buffer, and
+       CompData is sent from the buffer after the last snoop answer (plan rule
+       7).
+     - ``review`` (``+test=review``)
+   * - R18
+     - Misses were held to about five in flight by TXDAT credit promises and
+       to four by fill buffers taken before AR, so miss bandwidth did not grow
+       with tracker entries. Taking a buffer at the first R beat instead could
+       hang when AXI interleaves the first beats of five IDs.
+     - High
+     - Fixed. A miss releases its credit promise in cycle 3 (already built).
+       Every read now uses ARID 0, so R bursts return in order and
+       uninterleaved, a read takes its fill buffer at its first R beat, two
+       free buffers are held for the next bursts and ``axi_rready`` is raised
+       only against them, and a snoop frees its unused buffer before its AR.
+       Found while testing this: CompData from a buffer waited for four free
+       credits and hung with two or three, and now starts with two.
+     - ``review`` (``+test=review``), ``random``, ``credits``
+   * - R19
+     - The tag and filter SRAMs are not cleared by reset, so random rows give
+       false hits and random dirty victims at power-up, and a fill in flight
+       across ``rst_n`` leaves a valid tag over old data. A cluster that keeps
+       a dirty line across ``rst_n`` later has its WriteBackFull discarded.
+     - High
+     - Already handled by the RTL: after ``rst_n`` every tag and filter row is
+       cleared, over 256 cycles, before any request issues. The specification
+       now states that SLC contents are lost and that cluster caches must be
+       flushed or invalidated before traffic resumes.
+     - ``review`` (``+test=review``), ``reset_main``
 
 The outline at 50% and 56%, the pin counts and pitch, the port budgets, cycles
 2 to 5 with 80 ps skew, routing over the macros on M6, idle power, leakage at

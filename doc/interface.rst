@@ -113,10 +113,14 @@ AXI4 master
      - Direction
      - Width
      - Value or meaning
-   * - ``axi_awid``, ``axi_arid``
+   * - ``axi_awid``
      - out
      - 6
      - Tracker entry index of the transaction.
+   * - ``axi_arid``
+     - out
+     - 6
+     - 0 on every read.
    * - ``axi_awaddr``, ``axi_araddr``
      - out
      - 40
@@ -184,7 +188,7 @@ AXI4 master
    * - ``axi_rid``
      - in
      - 6
-     - Read data ID.
+     - Read data ID. Not used, because every read has ID 0.
    * - ``axi_rdata``
      - in
      - 256
@@ -196,7 +200,7 @@ AXI4 master
    * - ``axi_rlast``
      - in
      - 1
-     - Last beat. The slice counts beats by ID and does not need it.
+     - Last beat of a burst.
    * - ``axi_rvalid``
      - in
      - 1
@@ -204,7 +208,7 @@ AXI4 master
    * - ``axi_rready``
      - out
      - 1
-     - 1 whenever the slice is out of reset.
+     - Read data ready, as described under AXI transfers.
 
 Register port
 -------------
@@ -265,7 +269,7 @@ Flit layouts
 Bit positions are given for the ``flit`` port of each channel. Inbound and
 outbound RSP flits have one layout, as do inbound and outbound DAT flits.
 Node IDs are 7 bits, TxnID and DBID 8 bits. An entry index is placed in the
-low bits of DBID, TxnID or an AXI ID, and the upper bits are 0.
+low bits of DBID, TxnID or AWID, and the upper bits are 0.
 
 .. list-table:: REQ flit, 67 bits
    :header-rows: 1
@@ -562,8 +566,8 @@ Field values
 ------------
 
 Every request is given a tracker entry when it is issued. Its index is placed
-in the DBID of the slice's responses, in the TxnID of its snoops and in its AXI
-IDs. No two transactions in flight have the same index. The index is chosen
+in the DBID of the slice's responses, in the TxnID of its snoops and in its
+AWID. No two transactions in flight have the same index. The index is chosen
 by the slice, so a testbench takes it from the flits and must not predict it.
 
 .. list-table:: Outbound messages
@@ -703,6 +707,8 @@ no transaction in flight has locked for a write.
 A ReadShared that snooped is always answered SC. Afterwards the requester is
 recorded as a holder, the snooped cluster stays a holder only if its final
 state is SC, and no cluster is unique unless the requester was answered UC.
+"No fill" means that the SLC does not hold the line afterwards, even when a way
+had been chosen for it, so a later ReadShared of the line misses.
 
 .. list-table:: ReadUnique
    :header-rows: 1
@@ -738,7 +744,10 @@ state is SC, and no cluster is unique unless the requester was answered UC.
      - no fill
 
 A ReadUnique that snoops sends CompData only after all snoop answers have
-arrived. Afterwards the requester is the only holder and is unique.
+arrived. After an SLC hit its data is the SLC copy that the lookup found, even
+if another request fills a way of the same set meanwhile, and the hit latency
+of the fixed slots does not apply. Afterwards the requester is the only holder
+and is unique.
 
 .. list-table:: CleanUnique
    :header-rows: 1
@@ -790,7 +799,9 @@ SD_PD).
      - dropped
 
 CompDBIDResp is sent in all cases, and the data is accepted before it is
-discarded. A write does not end with CompAck.
+discarded. A write does not end with CompAck. When the data is discarded or
+dropped after an SLC miss, the SLC does not hold the line afterwards, and a
+later ReadShared of the line misses.
 
 Evict
 -----
@@ -827,13 +838,21 @@ written to memory.
 AXI transfers
 -------------
 
-Every AXI transaction carries one line. ARID and AWID are entry indexes, so the
-memory controller may complete transactions with different IDs in any order and
-may interleave read data beats of different IDs. W bursts follow the order of
-their AW transfers, and the memory controller must accept a W beat that arrives
-before its AW. An error response (RRESP or BRESP bit 1 set) is counted in ``COUNT7``
-once for each beat or response that carries it, and is otherwise treated as
-OKAY.
+Every AXI transaction carries one line. AWIDs are entry indexes, so the memory
+controller may complete writes in any order. W bursts follow the order of their
+AW transfers, and the memory controller must accept a W beat that arrives
+before its AW. Every read has ARID 0, so read data returns in AR order, one
+burst after another. An error response (RRESP or BRESP bit 1 set) is counted in
+``COUNT7`` once for each beat or response that carries it, and is otherwise
+treated as OKAY.
+
+``axi_rready`` is 1 after the first beat of a burst until its last beat is
+taken. Before the first beat of a burst it is 1 only while the slice holds a
+free fill buffer for that line, and otherwise it stays 0 until a buffer frees.
+The buffers free without any further read data, so R never waits on itself.
+``axi_rready`` may be 1 while no read data is due. The number of reads
+outstanding is limited only by the tracker entries, not by the four fill
+buffers.
 
 For one line, at most one AXI transaction is outstanding at a time, and the
 AXI transactions of later requests to that line are issued after the earlier
@@ -862,18 +881,29 @@ resource. Where it says the order is free, a testbench must accept any order.
    * - ReadShared behind a ReadShared answered SC
      - Once the earlier ReadShared only awaits its CompAck, the later one is
        performed without waiting for that CompAck. Its CompData may be sent
-       before the earlier CompAck arrives.
+       before the earlier CompAck arrives. A request of any other kind that
+       arrives later waits for the CompAck of every such ReadShared, in
+       whatever order they arrive.
    * - Request to a line that an earlier request evicts
      - Treated as a request to the same line as the eviction, so it is
        performed after the eviction finishes. A miss then reads memory after
        the eviction's B response.
+   * - Eviction of a line for which a request is waiting
+     - A request that still waits for an earlier transaction on its line when
+       that line is evicted (from the snoop filter, or as a dirty SLC victim)
+       is performed after the eviction finishes, although it arrived before
+       the request that caused the eviction. A filter eviction's
+       SnpCleanInvalid comes first, and a miss then reads memory after the B
+       response of the eviction's write, so the request sees the evicted data.
    * - Requests to the same set, different lines
      - Performed in issue order with no extra wait. Each sees the tags, filter
        entries and replacement state left by the requests issued before it.
-   * - Filter eviction of a line with a fill in flight
-     - The eviction's SnpCleanInvalid is sent only after the transaction on
-       that line has finished. The slice never snoops a cluster for a line
-       whose CompData it has sent and whose CompAck has not arrived.
+   * - Filter eviction of a line with transactions in flight
+     - The eviction's SnpCleanInvalid is sent only after every transaction on
+       that line that was performed before it has finished, which for several
+       ReadShared answered SC means all their CompAcks. The slice never snoops
+       a cluster for a line whose CompData it has sent and whose CompAck has
+       not arrived.
    * - Write data crossing a snoop
      - A cluster that is snooped for a line after sending WriteBackFull
        answers the snoop (with its data, if dirty) and later sends
@@ -891,7 +921,9 @@ resource. Where it says the order is free, a testbench must accept any order.
      - A read is issued only if the TXDAT credits held, less the beats
        promised to reads in flight, cover its two beats. A read at the head of
        the request queue waits, and the queue waits behind it. A miss
-       releases its promise, and its data waits in its buffer for credits.
+       releases its promise, and its data waits in its buffer until two
+       credits are free. Any number of credits from two up is enough for every
+       transaction to finish.
    * - No TXRSP or TXSNP credits
      - Comp, CompDBIDResp and snoops wait for a credit. Their transactions
        stay in the tracker, and nothing is dropped.
@@ -899,7 +931,8 @@ resource. Where it says the order is free, a testbench must accept any order.
      - The partner sends only with a credit. RXRSP answers are taken every
        cycle.
    * - AXI ready low
-     - AR, AW and W wait. ``axi_rready`` and ``axi_bready`` stay 1.
+     - AR, AW and W wait. ``axi_bready`` stays 1, and ``axi_rready`` follows
+       the rule under AXI transfers.
    * - Tracker full
      - The request at the head of the queue is issued only when the tracker
        has a free entry for itself and for each eviction it may cause (one
@@ -948,7 +981,8 @@ Hits return one 64-byte line every two cycles, which is 30.0 GB/s at 937.5 MHz.
 A TXDAT credit is taken when a read is issued and comes back from the
 crosspoint about nine cycles later, and hits send one beat every cycle. The
 crosspoint must therefore grant at least ten TXDAT credits for the full hit
-rate. With fewer credits, hits are slower but correct.
+rate. With fewer credits, down to the two that one read needs, hits are
+slower but correct.
 
 The testbench reports two figures.
 
@@ -969,7 +1003,9 @@ The testbench reports two figures.
        most 7.
 
 Miss bandwidth grows with the number of tracker entries (``TRACKER_ENTRIES``,
-32), because every miss holds an entry until its AXI transactions finish.
+24), because every miss holds an entry until its AXI transactions finish and
+nothing else limits the reads outstanding. With ten TXDAT credits, more than
+four independent misses are outstanding on AXI at once.
 
 
 Registers
@@ -1092,7 +1128,7 @@ both ends together.
      - Not affected.
    * - SLC and snoop filter
      - Emptied. The tag clear after release invalidates every line and filter
-       entry.
+       entry, and dirty SLC data is lost without a memory write.
      - Not affected.
    * - Register file
      - Returns to its reset values. Counters read 0.
@@ -1107,12 +1143,20 @@ both ends together.
        performed before the reset.
 
 After ``rst_n`` rises, the ``clk`` logic leaves reset within six ``clk``
-cycles. From then on ``axi_rready``, ``axi_bready`` and outbound ``flitpend``
-are 1, and the inbound credits are granted as described under Link credits.
-The partner may send a flit in the cycle after it receives its first credit,
-and that flit is accepted. The slice then clears the SLC tags and the snoop
-filter, which takes 256 cycles. Requests that arrive during the clear wait in
-the request queue and are issued when it ends.
+cycles. From then on ``axi_bready`` and outbound ``flitpend`` are 1, and the
+inbound credits are granted as described under Link credits. The partner may
+send a flit in the cycle after it receives its first credit, and that flit is
+accepted. The slice then clears the SLC tags and the snoop filter, which takes
+256 cycles. Requests that arrive during the clear wait in the request queue,
+and no request is issued, snooped, answered or sent to memory until the clear
+ends.
+
+The slice keeps no record of the lines that the clusters held before
+``rst_n``, so the clusters' caches must be flushed or invalidated before
+traffic resumes after ``rst_n`` alone. A cluster that keeps a line across the
+reset is never snooped for it, and its WriteBackFull or WriteEvictFull data
+for that line is discarded. A line whose fill was in flight at the reset is
+not in the SLC afterwards, and a read of it returns the value in memory.
 
 After ``reg_rst_n`` rises, a ``cfg_req`` that is high in the first ``reg_clk``
 cycle after release is performed once and acknowledged as usual.

@@ -88,12 +88,12 @@ contains the following:
 * Cycle 1 applies the issue rule, the address match, chaining, allocate-or-stall, the reservations and the TXDAT promise, and gathers the way locks.
 * In cycle 2 the tag and filter rows are read, with the rows of the request in cycle 4 bypassed (rule 1).
 * In cycle 3 victim entries take their reservations, and unused reservations and promises are released.
-* In cycle 4 the rows are written, hit data is read and a new filter eviction is matched against the entries in flight (rule 5).
+* In cycle 4 the rows are written, hit data is read and a new filter eviction is matched against the entries in flight (rule 6).
 * In cycles 6 and 7 hit beats use TXDAT, and fill beats use the gaps.
 
 A fill write, a victim read-out or a hit read-out uses the bank only in a
-cycle in which no hit is in cycle 4 or 5. The ReadShared pass (rule 3), way
-locks (rule 6) and the retire rules follow the specification. A read retires on CompAck
+cycle in which no hit is in cycle 4 or 5. The ReadShared pass (rule 4), way
+locks (rule 7) and the retire rules follow the specification. A read retires on CompAck
 and its bank write, a write when its data is written or discarded, a filter
 eviction on its last snoop answer, and any entry that wrote memory on B.
 
@@ -129,6 +129,15 @@ TXRSP and TXSNP credits, partition masks on writes, and the hit latency
 figure, which the testbench measures. Its clusters always keep SC when a dirty
 line is snooped by SnpShared, so write data sent with state I after the write
 claimed a way does not arise there (an assertion marks it as unreachable).
+
+The pipeline model predates two later changes to the tracker. It chains a
+request behind the youngest entry of its line and replays it when that entry
+retires, while the RTL makes each waiting entry wait for every issued entry of
+the line, with an eviction added ahead of requests already waiting. It also
+takes a fill buffer before the AR, while the RTL reads with one ARID and takes
+the buffer at the first R beat. The model has not been brought up to date, so
+its results below cover the older rules. The testbench's review run covers the
+new ones.
 
 Results
 -------
@@ -250,7 +259,7 @@ and the RTL must make the same ones or show an equivalent.
   the request issued two cycles later already sees it.
 * A ReadUnique hit that must wait for snoop answers locks its way and reads
   the line into its fill buffer in a free bank cycle. This adds a fourth kind
-  of lock to rule 6.
+  of lock to rule 7.
 * Fill and forwarded beats take two consecutive free TXDAT slots only when
   the credits held, less the beats already promised, cover both, and they are
   then counted as promised.

@@ -200,57 +200,83 @@ The pipeline model checks these rules cycle by cycle.
    write.
 2. The address match compares the new line address, in cycle 1, with every
    valid tracker entry and with the victim registers of the request issued two
-   cycles earlier. A request that matches takes an entry of its own, chained
-   behind the youngest entry for its line, and is replayed into the pipeline
-   when that entry retires, so the queue head moves on. Replays go before the
-   queue head in the issue cycles.
-3. A ReadShared passes, rather than chains behind, an entry that only awaits
-   the CompAck of a ReadShared answered SC, because no cluster then holds the
-   line unique and nothing needs a snoop. The passing entry must not retire
-   before the entry that it passed, so that a request chained behind it also
-   waits for that CompAck.
-4. The head issues only if the tracker has free entries for itself and for the
+   cycles earlier. A request that matches takes an entry of its own and keeps
+   a wait vector with one bit for every matching entry, waiting entries
+   included, so that requests to one line keep their arrival order. A bit
+   clears when its entry retires, and the request is replayed into the
+   pipeline when its vector is empty, so the queue head moves on. Replays go
+   before the queue head in the issue cycles.
+3. A replay is matched again, but only against evictions (filter victims and
+   dirty SLC victims) and the victim registers, and waits for them in the same
+   way. An eviction of the line can be created while a request waits, and the
+   request must then look up the arrays after the eviction's snoops and memory
+   write. The replay is not matched against other requests, because the
+   earlier ones are in its vector already and the later ones wait for it, and
+   a full match could make two waiting requests wait for each other.
+4. A ReadShared passes, rather than waits for, an entry that only awaits the
+   CompAck of a ReadShared answered SC, because no cluster then holds the line
+   unique and nothing needs a snoop. A later request matches both entries, so
+   it waits for both CompAcks whatever order they arrive in.
+5. The head issues only if the tracker has free entries for itself and for the
    evictions it may cause (one filter eviction and one dirty SLC victim), and,
    for a read, if the TXDAT credits held, less the beats promised to reads in
-   flight, cover its two beats. Reservations that are not needed are released
-   in cycle 3.
-5. A filter eviction whose victim line matches a tracker entry in flight waits
-   for every such entry that has passed its lookup to retire before it snoops.
-   The match is made in cycle 4, after allocation, in a cycle in which no
-   request may issue, so it does not compete with an issue. An entry that is
-   only chained and not yet replayed is left out of the match, because on
-   replay it would chain behind the eviction and the two would wait for each
-   other. Waiting for the youngest entry alone is not enough: the request that
-   evicts a filter entry can also evict the dirty SLC copy of the same line,
-   and that victim entry is then the youngest while an older fill still has
-   CompData in flight.
-6. An entry that will write an SLC way (a fill, write data still to come, or a
-   victim still to be read out) locks that way. The locks for the request's set
-   are gathered in cycle 1 beside the address match, and the SLC victim is
-   chosen among the ways that the partition allows and nothing locks. If none
-   is left, the request does not allocate.
-7. A request that chains behind another issues only if two tracker entries
-   stay free after it takes its own. Without that margin, chained requests can
-   fill the tracker, and a replay then never finds the entries that it must
-   reserve for its evictions.
+   flight, cover its two beats. A miss releases its promise in cycle 3, as do
+   the entries reserved for evictions that do not happen. CompData from a fill
+   buffer starts when two credits are free, and a read that would issue in the
+   same cycle waits unless four are free.
+6. A filter eviction waits, before it snoops, for every entry on its victim
+   line that has been issued and is not waiting, including several ReadShared
+   entries answered SC and the dirty SLC victim of the same line. The match is
+   made in cycle 4, after allocation, in a cycle in which no request may
+   issue, so it does not compete with an issue. Waiting entries are left out,
+   because on replay they wait for the eviction (rule 3). An eviction whose
+   vector empties starts its snoops directly, without a replay. A dirty SLC
+   victim waits for nothing, because every way that an entry in flight will
+   still read or write is locked (rule 7).
+7. An entry that will write an SLC way (a fill, write data still to come, or a
+   victim still to be read out) locks that way, and so does a ReadUnique hit
+   that must snoop other holders, until it has read the line. The locks for
+   the request's set are gathered in cycle 1 beside the address match, and the
+   SLC victim is chosen among the ways that the partition allows and nothing
+   locks. If none is left, the request does not allocate.
+8. A request that waits for another issues only if two tracker entries stay
+   free after it takes its own. Without that margin, waiting requests can fill
+   the tracker, and a replay then never finds the entries that it must reserve
+   for its evictions.
+
+A way is written valid in the rewrite of cycle *t*\ +3 only when its fill is
+certain, which is the case for a ReadShared miss that does not snoop. A way
+allocated for write data or for a snooped ReadShared is written invalid there
+and stays locked. After the data has been written into the banks, an install
+pass of the entry through the pipeline rereads the tag row and writes the way
+valid, with its dirty bit. If the data is discarded, or is clean snoop data,
+no install pass is made, the way is left invalid and its lock is released, so
+a later request misses rather than hitting another line's data.
+
+A ReadUnique that hits a line that other clusters hold cannot use the fixed
+hit slots, because its data must wait for the snoop answers. Its fixed-slot
+beats are suppressed, the line is read into a fill buffer in a free macro
+cycle while the way is locked, and CompData is sent from the buffer after the
+last snoop answer. The tag is invalidated in cycle *t*\ +3, so without the
+lock another request could fill the way before the read.
 
 Three more rules close cases that the message model found. CleanUnique ends
 with CompAck like the reads, because without it a later request's SnpShared
 can reach the requester before its Comp and the SLC would then fill a line
 that the cluster is about to hold unique. A clean write (state UC or SC) that
 hits a dirty SLC line keeps the line dirty, so that a WriteBackFull crossed by
-a SnpShared cannot drop dirty data. The tag dirty bit is set at lookup for
-writes and for snooped fills, because the row is rewritten before the state of
-the data is known.
+a SnpShared cannot drop dirty data. The dirty bit of a write or a snooped fill
+is written by its install pass, because the row is rewritten in cycle *t*\ +3,
+before the state of the data is known.
 
 
 Tracker and buffers
 ===================
 
 An entry holds the line address and NS bit, opcode, SrcID, TxnID, partition,
-state, SLC set and way, pending snoop targets, the entry it waits for and a
-buffer index. Its index is the DBID of the slice's responses, the TxnID of its
-snoops and its AXI ID.
+state, SLC set and way, pending snoop targets, the vector of entries it waits
+for and a buffer index. Its index is the DBID of the slice's responses, the
+TxnID of its snoops and its AXI write ID.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +307,18 @@ registered at the buffers and lands a cycle after it is presented, which no
 reader sees, because a beat is read no sooner than two cycles after its write.
 A dirty victim is read out of its way into a writeback buffer in a free macro
 cycle, before the fill that replaces it is written.
+
+Every AXI read uses ARID 0, so the memory controller returns read bursts in AR
+order and never interleaves them. The tracker keeps the entry indexes of its
+reads in AR order and gives each burst to the oldest one. A read takes its fill
+buffer only when the first beat of its burst arrives, so the four buffers do
+not limit the reads in flight. Up to two free buffers are held for the next
+bursts while reads are outstanding, and ``axi_rready`` is raised for a first
+beat only against a held buffer. Read data therefore never waits for a buffer
+that waits for read data, and back-to-back bursts need no gap. A snoop that can
+return data still takes its buffer before the snoop is sent. If no data is
+kept, the buffer is freed before the AR, and the read then takes a buffer like
+any other.
 
 
 Clocks, resets and modes
@@ -321,7 +359,10 @@ its own domain. All other flip-flops use the synchronized reset synchronously,
 because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` resets the
 whole ``clk`` domain, including the register file, and is also the reset of the
 CHI link partner and of the memory controller's AXI port. After its release the
-slice clears the tag and filter arrays before it issues requests.
+slice clears the tag and filter arrays before it issues requests, so SLC
+contents are lost, dirty lines included. The filter no longer records what the
+clusters hold, so their caches must be flushed or invalidated before traffic
+resumes after ``rst_n`` alone.
 ``reg_rst_n`` resets only the ``reg_clk`` half of the register port. The
 behaviour at the ports under each reset alone is specified in the interface
 specification.
@@ -602,7 +643,9 @@ three free entries to issue. At one request every two cycles, 32 entries let a
 hit's CompAck arrive up to (32 - 3) x 2 = 58 cycles after issue before hits
 stall, which is far more than the round trip to a cluster. Misses hold an entry
 for the whole memory round trip, so 32 entries keep 2 KB in flight, and miss
-bandwidth is 2,048 bytes divided by the memory latency. The 6-bit AXI ID and the
+bandwidth is 2,048 bytes divided by the memory latency. Neither the four fill
+buffers nor the TXDAT credits cut this down, because a read takes its buffer at
+its first R beat and a miss releases its credit promise in cycle 3. The 6-bit AXI ID and the
 6-bit STATUS field both allow up to 63 entries.
 
 Size

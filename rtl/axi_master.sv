@@ -39,13 +39,12 @@ module axi_master
 
   // read requests
   input  logic                  ar_valid,
-  input  logic [AXI_ID_W-1:0]   ar_id,
   input  line_key_t             ar_key,
   output logic                  ar_ready,
 
-  // read data beats, registered at the pins
+  // read data beats, registered at the pins, and a fill buffer held for each next burst
+  input  logic                  r_reserve,
   output logic                  r_valid,
-  output logic [AXI_ID_W-1:0]   r_id,
   output logic                  r_beat,
   output logic [255:0]          r_data,
   output logic                  r_error,
@@ -86,7 +85,6 @@ module axi_master
     end
   end
 
-  assign axi_rready = link_up;
   assign axi_bready = link_up;
 
   // fixed burst fields
@@ -101,17 +99,15 @@ module axi_master
   // read address, pin register and one held request
   // ar_ready comes from the held request rather than from axi_arready, so the pin never reaches the tracker
   logic                ar_held;
-  logic [AXI_ID_W-1:0] ar_held_id;
   line_key_t           ar_held_key;
   logic                ar_slot_free;
   logic                ar_load;
-  logic [AXI_ID_W-1:0] ar_next_id;
   line_key_t           ar_next_key;
 
+  assign axi_arid = '0;
   assign ar_ready = !ar_held;
   assign ar_slot_free = !axi_arvalid || axi_arready;
   assign ar_load = ar_slot_free && (ar_held || ar_valid);
-  assign ar_next_id = ar_held ? ar_held_id : ar_id;
   assign ar_next_key = ar_held ? ar_held_key : ar_key;
 
   always_ff @(posedge clk) begin
@@ -128,11 +124,9 @@ module axi_master
 
   always_ff @(posedge clk) begin
     if (ar_valid && !ar_held) begin
-      ar_held_id <= ar_id;
       ar_held_key <= ar_key;
     end
     if (ar_load) begin
-      axi_arid <= ar_next_id;
       axi_araddr <= {ar_next_key.addr, 6'b0};
       axi_arprot <= {1'b0, ar_next_key.ns, 1'b0};
     end
@@ -253,18 +247,33 @@ module axi_master
     end
   end
 
-  // read data
+  // read data, taken a burst at a time against the held fill buffers
+  logic       r_take;
+  logic       r_inside;
+  logic       r_inside_next;
+  logic [1:0] r_lines;
+  logic [1:0] r_lines_next;
+
+  assign r_take = axi_rvalid && axi_rready;
+  assign r_inside_next = r_take ? !axi_rlast : r_inside;
+  assign r_lines_next = r_lines + 2'(r_reserve) - 2'(r_take && !r_inside);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
+      r_inside <= 1'b0;
+      r_lines <= '0;
+      axi_rready <= 1'b0;
     end else begin
-      r_valid <= axi_rvalid && axi_rready;
+      r_valid <= r_take;
+      r_inside <= r_inside_next;
+      r_lines <= r_lines_next;
+      axi_rready <= r_inside_next || r_lines_next != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (axi_rvalid && axi_rready) begin
-      r_id <= axi_rid;
+    if (r_take) begin
       r_beat <= axi_rlast;
       r_data <= axi_rdata;
       r_error <= axi_rresp[1];
@@ -296,6 +305,8 @@ module axi_master
     || axi_wvalid
     || wb_release_valid
     || r_valid
+    || r_inside
+    || r_lines != '0
     || b_valid;
 
   // bursts and writes that memory still owes a response

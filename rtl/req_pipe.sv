@@ -38,7 +38,8 @@ module req_pipe
   // lookup results, third cycle
   output logic                       look_valid,
   output logic [5:0]                 look_opcode,
-  output logic [1:0]                 look_cluster,
+  output logic [3:0]                 s1_self,
+  output logic [3:0]                 look_self,
   output logic                       slc_hit,
   output logic [2:0]                 slc_hit_way,
   output logic                       slc_hit_dirty,
@@ -46,8 +47,8 @@ module req_pipe
   output logic [2:0]                 slc_victim_way,
   output logic                       slc_victim_dirty,
   output line_key_t                  slc_victim_key,
-  input  logic                       sf_hit,
-  input  logic [3:0]                 sf_presence,
+  input  logic [3:0]                 sf_others,
+  input  logic                       sf_present,
   input  logic                       sf_unique,
 
   // data bank hit read
@@ -161,9 +162,16 @@ module req_pipe
     end
   end
 
+  // the partition mask and a one-hot set are taken at issue, so that the cycle-2 victim choice
+  // reads the mask and the pseudo-lru bits without a wide select
+  logic [7:0]          s1_part_mask;
+  logic [SLC_SETS-1:0] s1_set_select;
+
   always_ff @(posedge clk) begin
     if (issue_lookup || issue_install) begin
       s1_req <= issue_req;
+      s1_part_mask <= part_mask[issue_req.part_id];
+      s1_set_select <= SLC_SETS'(1) << issue_req.addr[12:6];
       s1_install_way <= replay_way;
       s1_install_dirty <= replay_dirty;
     end
@@ -181,6 +189,8 @@ module req_pipe
       end
     end
   end
+
+  assign s1_self = 4'b1 << s1_cluster;
 
   // rewrite register, written in the fourth cycle
   logic        write_valid;
@@ -235,8 +245,13 @@ module req_pipe
   logic                     s1_victim_ok;
   logic [2:0]               s1_touch_way;
 
-  assign s1_plru = plru[s1_set];
-  assign s1_allowed = part_mask[s1_req.part_id] & ~lock_mask;
+  always_comb begin
+    s1_plru = '0;
+    for (int k = 0; k < SLC_SETS; k++) begin
+      s1_plru = s1_plru | (s1_set_select[k] ? plru[k] : 7'd0);
+    end
+  end
+  assign s1_allowed = s1_part_mask & ~lock_mask;
   assign s1_empty = s1_allowed & ~s1_valid_ways;
   assign s1_victim_ok = |s1_allowed;
 
@@ -291,7 +306,7 @@ module req_pipe
     if (s1_valid || s1_install) begin
       look_install_dirty <= s1_install_dirty;
       look_opcode <= s1_req.opcode;
-      look_cluster <= s1_cluster;
+      look_self <= s1_self;
       look_key <= '{ns: s1_req.ns, addr: s1_req.addr};
       slc_hit <= s1_hit;
       slc_hit_way <= s1_hit_way;
@@ -330,8 +345,8 @@ module req_pipe
   assign look_cu = look_opcode == REQ_CLEAN_UNIQUE;
   assign look_wbf = look_opcode == REQ_WRITE_BACK_FULL;
   assign look_wef = look_opcode == REQ_WRITE_EVICT_FULL;
-  assign look_present = sf_hit && sf_presence[look_cluster];
-  assign look_others = sf_hit && |(sf_presence & ~(4'b1 << look_cluster));
+  assign look_present = sf_present;
+  assign look_others = |sf_others;
   assign look_holder_unique = look_others && sf_unique;
 
   assign slc_alloc = look_valid && !slc_hit && look_victim_ok && (look_rs || ((look_wbf || look_wef) && look_present));
@@ -391,11 +406,16 @@ module req_pipe
     end
   end
 
-  // pseudo-lru update on a hit or a fill
+  // pseudo-lru update on a hit or a fill. A write miss touches its victim way even when the
+  // filter shows that it will not allocate, which keeps the filter result off this enable.
+  logic look_plru_touch;
+
+  assign look_plru_touch = look_valid && ((slc_hit && look_rs) || (!slc_hit && look_victim_ok && (look_rs || look_wbf || look_wef)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plru <= '0;
-    end else if (look_valid && ((slc_hit && look_rs) || slc_alloc)) begin
+    end else if (look_plru_touch) begin
       plru[look_key.addr[12:6]][0] <= !look_touch_way[2];
       plru[look_key.addr[12:6]][1 + look_touch_way[2]] <= !look_touch_way[1];
       plru[look_key.addr[12:6]][3 + look_touch_way[2:1]] <= !look_touch_way[0];

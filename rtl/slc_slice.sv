@@ -224,7 +224,8 @@ module slc_slice
   // lookup results
   logic       look_valid;
   logic [5:0] look_opcode;
-  logic [1:0] look_cluster;
+  logic [3:0] s1_self;
+  logic [3:0] look_self;
   logic       slc_hit;
   logic [2:0] slc_hit_way;
   logic       slc_hit_dirty;
@@ -232,8 +233,8 @@ module slc_slice
   logic [2:0] slc_victim_way;
   logic       slc_victim_dirty;
   line_key_t  slc_victim_key;
-  logic       sf_hit;
-  logic [3:0] sf_presence;
+  logic [3:0] sf_others;
+  logic       sf_present;
   logic       sf_unique;
   logic       sf_victim_valid;
   line_key_t  sf_victim_key;
@@ -279,11 +280,10 @@ module slc_slice
 
   // axi master
   logic                ar_valid;
-  logic [AXI_ID_W-1:0] ar_id;
   line_key_t           ar_key;
   logic                ar_ready;
   logic                r_valid;
-  logic [AXI_ID_W-1:0] r_id;
+  logic                r_reserve;
   logic                r_beat;
   logic [255:0]        r_data;
   logic                r_error;
@@ -366,6 +366,7 @@ module slc_slice
 
   assign axi_master_enable = axi_master_busy
                            | ar_valid
+                           | r_reserve
                            | aw_valid
                            | axi_responses_due
                            | reset_hold[6];
@@ -493,7 +494,8 @@ module slc_slice
     .s1_opcode         (s1_opcode),
     .look_valid        (look_valid),
     .look_opcode       (look_opcode),
-    .look_cluster      (look_cluster),
+    .s1_self           (s1_self),
+    .look_self         (look_self),
     .slc_hit           (slc_hit),
     .slc_hit_way       (slc_hit_way),
     .slc_hit_dirty     (slc_hit_dirty),
@@ -501,8 +503,8 @@ module slc_slice
     .slc_victim_way    (slc_victim_way),
     .slc_victim_dirty  (slc_victim_dirty),
     .slc_victim_key    (slc_victim_key),
-    .sf_hit            (sf_hit),
-    .sf_presence       (sf_presence),
+    .sf_others         (sf_others),
+    .sf_present        (sf_present),
     .sf_unique         (sf_unique),
     .hit_read_valid    (hit_read_valid),
     .hit_read_way      (hit_read_way),
@@ -519,11 +521,12 @@ module slc_slice
     .s1_opcode          (s1_opcode),
     .look_valid         (look_valid),
     .look_opcode        (look_opcode),
-    .look_cluster       (look_cluster),
+    .s1_self            (s1_self),
+    .look_self          (look_self),
     .slc_hit            (slc_hit),
     .slc_alloc          (slc_alloc),
-    .sf_hit             (sf_hit),
-    .sf_presence        (sf_presence),
+    .sf_others          (sf_others),
+    .sf_present         (sf_present),
     .sf_unique          (sf_unique),
     .sf_victim_valid    (sf_victim_valid),
     .sf_victim_key      (sf_victim_key),
@@ -553,7 +556,6 @@ module slc_slice
     .lock_mask          (lock_mask),
     .look_valid         (look_valid),
     .look_opcode        (look_opcode),
-    .look_cluster       (look_cluster),
     .slc_hit            (slc_hit),
     .slc_hit_way        (slc_hit_way),
     .slc_hit_dirty      (slc_hit_dirty),
@@ -561,8 +563,8 @@ module slc_slice
     .slc_victim_way     (slc_victim_way),
     .slc_victim_dirty   (slc_victim_dirty),
     .slc_victim_key     (slc_victim_key),
-    .sf_hit             (sf_hit),
-    .sf_presence        (sf_presence),
+    .sf_others          (sf_others),
+    .sf_present         (sf_present),
     .sf_unique          (sf_unique),
     .sf_victim_valid    (sf_victim_valid),
     .sf_victim_key      (sf_victim_key),
@@ -609,11 +611,10 @@ module slc_slice
     .fill_beat_sel      (fill_beat_sel),
     .fill_beat_data     (fill_beat_data),
     .ar_valid           (ar_valid),
-    .ar_id              (ar_id),
     .ar_key             (ar_key),
     .ar_ready           (ar_ready),
     .r_valid            (r_valid),
-    .r_id               (r_id),
+    .r_reserve          (r_reserve),
     .r_beat             (r_beat),
     .r_error            (r_error),
     .aw_valid           (aw_valid),
@@ -715,11 +716,10 @@ module slc_slice
     .axi_rvalid       (axi_rvalid),
     .axi_rready       (axi_rready),
     .ar_valid         (ar_valid),
-    .ar_id            (ar_id),
     .ar_key           (ar_key),
     .ar_ready         (ar_ready),
     .r_valid          (r_valid),
-    .r_id             (r_id),
+    .r_reserve        (r_reserve),
     .r_beat           (r_beat),
     .r_data           (r_data),
     .r_error          (r_error),

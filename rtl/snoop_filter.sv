@@ -11,13 +11,14 @@ module snoop_filter
   input  logic [5:0] s1_opcode,
   input  logic       look_valid,
   input  logic [5:0] look_opcode,
-  input  logic [1:0] look_cluster,
+  input  logic [3:0] s1_self,
+  input  logic [3:0] look_self,
   input  logic       slc_hit,
   input  logic       slc_alloc,
 
   // lookup results, third cycle
-  output logic       sf_hit,
-  output logic [3:0] sf_presence,
+  output logic [3:0] sf_others,
+  output logic       sf_present,
   output logic       sf_unique,
   output logic       sf_victim_valid,
   output line_key_t  sf_victim_key,
@@ -112,6 +113,7 @@ module snoop_filter
                          (s1_opcode == REQ_READ_SHARED || s1_opcode == REQ_READ_UNIQUE || s1_opcode == REQ_CLEAN_UNIQUE);
 
   // stage 2: lookup registers and victim register
+  logic         sf_hit;
   logic [255:0] look_row;
   logic [2:0]   look_way;
   logic         look_full;
@@ -125,11 +127,31 @@ module snoop_filter
     end
   end
 
+  // a line is in at most one way, so the hit fields are and-or trees over the ways rather
+  // than a select by the hit way
+  logic [3:0] s1_others;
+  logic       s1_present;
+  logic       s1_unique;
+
+  always_comb begin
+    s1_others = '0;
+    s1_present = 1'b0;
+    s1_unique = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (s1_match[w]) begin
+        s1_others = s1_others | (s1_ways[w].presence & ~s1_self);
+        s1_present = s1_present | (|(s1_ways[w].presence & s1_self));
+        s1_unique = s1_unique | s1_ways[w].unique_held;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s1_live) begin
       sf_hit <= |s1_match;
-      sf_presence <= s1_ways[s1_hit_way].presence;
-      sf_unique <= s1_ways[s1_hit_way].unique_held;
+      sf_others <= s1_others;
+      sf_present <= s1_present;
+      sf_unique <= s1_unique;
       look_way <= (|s1_match) ? s1_hit_way : s1_victim_way;
       look_full <= !(|s1_empty);
       look_row <= s1_row;
@@ -143,15 +165,13 @@ module snoop_filter
   // new entry for the requester
   logic          look_reads;
   logic          look_owns;
-  logic [3:0]    look_self;
   logic [3:0]    look_others;
   logic          look_grant_unique;
   logic          look_write;
   filter_entry_t look_entry;
   filter_entry_t look_new_entry;
 
-  assign look_self = 4'b1 << look_cluster;
-  assign look_others = sf_hit ? (sf_presence & ~look_self) : '0;
+  assign look_others = sf_others;
   assign look_reads = look_opcode == REQ_READ_SHARED;
   assign look_owns = look_opcode == REQ_READ_UNIQUE || look_opcode == REQ_CLEAN_UNIQUE;
   assign look_grant_unique = look_reads && !slc_hit && !slc_alloc && look_others == '0;

@@ -24,7 +24,6 @@ module tracker
   // lookup results, third cycle
   input  logic                      look_valid,
   input  logic [5:0]                look_opcode,
-  input  logic [1:0]                look_cluster,
   input  logic                      slc_hit,
   input  logic [2:0]                slc_hit_way,
   input  logic                      slc_hit_dirty,
@@ -32,8 +31,8 @@ module tracker
   input  logic [2:0]                slc_victim_way,
   input  logic                      slc_victim_dirty,
   input  line_key_t                 slc_victim_key,
-  input  logic                      sf_hit,
-  input  logic [3:0]                sf_presence,
+  input  logic [3:0]                sf_others,
+  input  logic                      sf_present,
   input  logic                      sf_unique,
   input  logic                      sf_victim_valid,
   input  line_key_t                 sf_victim_key,
@@ -88,11 +87,10 @@ module tracker
 
   // axi master
   output logic                      ar_valid,
-  output logic [AXI_ID_W-1:0]       ar_id,
   output line_key_t                 ar_key,
   input  logic                      ar_ready,
+  output logic                      r_reserve,
   input  logic                      r_valid,
-  input  logic [AXI_ID_W-1:0]       r_id,
   input  logic                      r_beat,
   input  logic                      r_error,
   output logic                      aw_valid,
@@ -122,12 +120,19 @@ module tracker
   localparam logic [1:0] KIND_SLC_VICTIM = 2'd2;
 
   localparam logic [1:0] REPLAY_LOOKUP = 2'd0;
-  localparam logic [1:0] REPLAY_MATCH = 2'd1;
   localparam logic [1:0] REPLAY_INSTALL = 2'd2;
 
   localparam logic [1:0] DEST_DISCARD = 2'd0;
   localparam logic [1:0] DEST_FILL = 2'd1;
   localparam logic [1:0] DEST_WB = 2'd2;
+
+  // a local copy of the reset, one cycle behind, so that the tracker's reset tree starts beside
+  // it rather than at the reset synchronizer
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   function automatic logic [1:0] cluster_of(input logic [6:0] id, input logic [CLUSTERS-1:0][6:0] table_id);
     cluster_of = 2'd0;
@@ -153,6 +158,13 @@ module tracker
     first_index = index[0];
   endfunction
 
+  // lowest set bit as a one-hot vector, for selects that are and-or trees
+  function automatic logic [N-1:0] first_one_hot(input logic [N-1:0] vector);
+    for (int i = 0; i < N; i++) begin
+      first_one_hot[i] = vector[i] && !(|(vector & ((N'(1) << i) - N'(1))));
+    end
+  endfunction
+
   function automatic logic [1:0] first_free(input logic [3:0] busy_vector);
     first_free = 2'd0;
     for (int i = 3; i >= 0; i--) begin
@@ -172,7 +184,7 @@ module tracker
   logic [N-1:0][7:0]       txnid;
   logic [N-1:0][3:0]       part_id;
   logic [N-1:0]            waiting;
-  logic [N-1:0][EB-1:0]    wait_index;
+  logic [N-1:0][N-1:0]     wait_vector;
   logic [N-1:0]            replay_ready;
   logic [N-1:0]            looking;
   logic [N-1:0]            hold;
@@ -226,7 +238,6 @@ module tracker
   logic [N-1:0]            install_dirty;
   logic [N-1:0]            lock;
   logic [N-1:0][2:0]       way;
-  logic [N-1:0]            tail;
 
   // work left in each entry
   logic [N-1:0] started;
@@ -240,6 +251,7 @@ module tracker
   logic [N-1:0] retire;
   logic [N-1:0] released;
   logic [N-1:0] ar_cancel;
+  logic [N-1:0] fill_drop;
   logic [N-1:0] install_request;
 
   // free entries, picked a cycle ahead
@@ -281,7 +293,7 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       entries_ok_new <= 1'b0;
       entries_ok_replay <= 1'b0;
     end else begin
@@ -342,7 +354,7 @@ module tracker
   logic [EB-1:0]  install_entry [3];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
     end else begin
@@ -353,7 +365,7 @@ module tracker
 
   // an install pass writes its tag row in the fourth cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       install_stage <= '0;
     end else begin
       install_stage <= {install_stage[1:0], issue_install};
@@ -390,75 +402,98 @@ module tracker
   assign filter_victim_create = sf_victim_valid;
   assign slc_victim_create = slc_alloc && slc_victim_dirty;
 
-  // address match, shared by the issue and the filter victim check a cycle after its creation
-  line_key_t    match_key;
-  logic [N-1:0] match_raw;
+  // the queue head is matched against every entry in cycle 1, and each new eviction against
+  // every entry as it is created, so that no entry comparator has a multiplexed input
+  line_key_t    head_key;
+  line_key_t    replay_key;
+  logic [N-1:0] match_head;
+  logic [N-1:0] match_filter_entries;
+  logic [N-1:0] match_slc_entries;
   logic [N-1:0] active;
+  logic [N-1:0] eviction;
   logic [N-1:0] passable;
   logic [N-1:0] match_issue;
-  logic [N-1:0] match_hold;
   logic         match_filter_victim;
   logic         match_slc_victim;
-  logic         chained;
-  logic [EB-1:0] chain_index;
-  logic         chain_waits;
+  logic [N-1:0] victim_vector;
+  logic [N-1:0] chain_vector;
+  logic [N-1:0] hold_vector;
+  logic [N-1:0] filter_add;
+  logic [N-1:0] slc_add;
+  logic [N-1:0] issue_vector;
+  logic [N-1:0] fresh;
+  logic [N-1:0] waiting_now;
+  logic [N-1:0] looking_now;
 
-  assign match_key = s3_hold ? s3_key : issue_key;
-  assign active = valid & ~waiting & ~replay_ready;
+  assign head_key = '{ns: req_head.ns, addr: req_head.addr};
+  assign replay_key = '{ns: replay_req.ns, addr: replay_req.addr};
+  assign active = valid & ~waiting_now & ~replay_ready;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      match_raw[i] = valid[i] && key[i] == match_key;
+      match_head[i] = valid[i] && key[i] == head_key;
+      match_filter_entries[i] = valid[i] && key[i] == s3_key;
+      match_slc_entries[i] = valid[i] && key[i] == slc_victim_key;
+      eviction[i] = kind[i] != KIND_REQUEST;
     end
   end
 
-  // a new request also chains behind waiting entries, to keep arrival order; a replay
-  // always goes behind a victim entry, whose line has already left the arrays
+  // a new request waits for every entry on its line, waiting ones included, to keep arrival
+  // order. A request already waiting when an eviction of its line is created also waits for
+  // the eviction, because the line has left the arrays.
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      match_issue[i] = match_raw[i] && (issue_new || ((active[i] || kind[i] != KIND_REQUEST) && EB'(i) != replay_index));
-      if (issue_req.opcode == REQ_READ_SHARED && passable[i]) begin
-        match_issue[i] = 1'b0;
-      end
-      match_hold[i] = match_raw[i] && active[i] && EB'(i) != s3_entry;
+      match_issue[i] = match_head[i] && !(req_head.opcode == REQ_READ_SHARED && passable[i]);
+    end
+  end
+
+  // victims of the request issued two cycles earlier are not entries yet
+  assign match_filter_victim = filter_victim_create && sf_victim_key == (issue_replay ? replay_key : head_key);
+  assign match_slc_victim = slc_victim_create && slc_victim_key == (issue_replay ? replay_key : head_key);
+
+  always_comb begin
+    victim_vector = '0;
+    if (match_filter_victim) begin
+      victim_vector[s2_filter_victim] = 1'b1;
+    end
+    if (match_slc_victim) begin
+      victim_vector[s2_slc_victim] = 1'b1;
     end
   end
 
   // a match on an entry that retires in the same cycle is dropped, to avoid a lost wakeup
-  logic [N-1:0] chain_vector;
-  logic [N-1:0] hold_vector;
+  assign chain_vector = (issue_replay ? '0 : match_issue & ~retire) | victim_vector;
 
-  assign chain_vector = match_issue & ~retire;
-  assign hold_vector = match_hold & ~retire;
-  assign match_filter_victim = sf_victim_valid && sf_victim_key == issue_key;
-  assign match_slc_victim = slc_victim_dirty && slc_victim_key == issue_key;
-  assign chained = |chain_vector || match_filter_victim || match_slc_victim;
-
+  // a filter victim waits for the issued entries on its line, and waiting entries for it
   always_comb begin
-    chain_waits = 1'b1;
-    chain_index = (|(chain_vector & tail)) ? first_index(chain_vector & tail) : first_index(chain_vector);
-    if (!(|chain_vector)) begin
-      if (match_filter_victim && filter_victim_create) begin
-        chain_index = s2_filter_victim;
-      end else if (match_slc_victim && slc_victim_create) begin
-        chain_index = s2_slc_victim;
-      end else begin
-        chain_waits = 1'b0;
-      end
+    for (int i = 0; i < N; i++) begin
+      hold_vector[i] = match_filter_entries[i] && active[i] && EB'(i) != s3_entry && !retire[i];
+      filter_add[i] = s3_hold && match_filter_entries[i] && (waiting_now[i] || replay_ready[i]);
+      slc_add[i] = slc_victim_create && match_slc_entries[i] && (waiting_now[i] || replay_ready[i]);
     end
   end
 
+  // the chain vector goes into one register, and the issued entry takes it a cycle later,
+  // so that the match drives no per-entry fanout and no reduction in the issue cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_chained <= 1'b0;
+    if (!unit_rst_n) begin
+      issue_vector <= '0;
     end else begin
-      issue_chained <= issue_lookup && chained;
+      issue_vector <= issue_lookup ? chain_vector : '0;
+    end
+  end
+
+  assign issue_chained = |issue_vector;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      fresh[i] = s1_valid && s1_entry == EB'(i);
+      waiting_now[i] = waiting[i] || (fresh[i] && issue_chained);
+      looking_now[i] = looking[i] || (fresh[i] && !issue_chained);
     end
   end
 
   // lookup decisions for the request issued two cycles earlier
-  logic [3:0] look_self;
-  logic [3:0] look_presence;
   logic [3:0] look_others;
   logic       look_unique_holder;
   logic       look_present;
@@ -470,11 +505,9 @@ module tracker
   logic       look_evict;
   logic       look_fast;
 
-  assign look_self = 4'b1 << look_cluster;
-  assign look_presence = sf_hit ? sf_presence : '0;
-  assign look_others = look_presence & ~look_self;
-  assign look_unique_holder = sf_hit && sf_unique && look_others != '0;
-  assign look_present = look_presence[look_cluster];
+  assign look_others = sf_others;
+  assign look_unique_holder = sf_unique && look_others != '0;
+  assign look_present = sf_present;
   assign look_rs = look_opcode == REQ_READ_SHARED;
   assign look_ru = look_opcode == REQ_READ_UNIQUE;
   assign look_cu = look_opcode == REQ_CLEAN_UNIQUE;
@@ -483,29 +516,41 @@ module tracker
   assign look_evict = look_opcode == REQ_EVICT;
   assign look_fast = look_valid && slc_hit && ((look_rs && !look_unique_holder) || (look_ru && look_others == '0));
 
-  // way locks in the issued set
+  // way locks in the issued set, gathered for the head and the replay alike
+  logic [WAYS-1:0] lock_head;
+  logic [WAYS-1:0] lock_replay;
+  logic [WAYS-1:0] lock_look;
   logic [WAYS-1:0] lock_gather;
-  logic [6:0]      issue_set;
+  logic [6:0]      head_set;
+  logic [6:0]      replay_set;
   logic            look_write_hit;
 
-  assign issue_set = issue_key.addr[12:6];
+  assign head_set = head_key.addr[12:6];
+  assign replay_set = replay_key.addr[12:6];
   assign look_write_hit = look_opcode != REQ_READ_SHARED && look_opcode != REQ_EVICT;
 
   always_comb begin
-    lock_gather = '0;
+    lock_head = '0;
+    lock_replay = '0;
     for (int i = 0; i < N; i++) begin
-      if (valid[i] && lock[i] && key[i].addr[12:6] == issue_set) begin
-        lock_gather[way[i]] = 1'b1;
+      if (valid[i] && lock[i] && key[i].addr[12:6] == head_set) begin
+        lock_head[way[i]] = 1'b1;
+      end
+      if (valid[i] && lock[i] && key[i].addr[12:6] == replay_set) begin
+        lock_replay[way[i]] = 1'b1;
       end
     end
-    if (look_valid && look_set == issue_set) begin
-      if (slc_alloc) begin
-        lock_gather[slc_victim_way] = 1'b1;
-      end
-      if (slc_hit && look_write_hit) begin
-        lock_gather[slc_hit_way] = 1'b1;
-      end
+    lock_look = '0;
+    if (look_valid && slc_alloc) begin
+      lock_look[slc_victim_way] = 1'b1;
     end
+    if (look_valid && slc_hit && look_write_hit) begin
+      lock_look[slc_hit_way] = 1'b1;
+    end
+    if (look_set != (issue_replay ? replay_set : head_set)) begin
+      lock_look = '0;
+    end
+    lock_gather = (issue_replay ? lock_replay : lock_head) | lock_look;
   end
 
   always_ff @(posedge clk) begin
@@ -513,7 +558,7 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s3_hold <= 1'b0;
     end else begin
       s3_hold <= filter_victim_create;
@@ -528,40 +573,85 @@ module tracker
   // replay candidate, registered a cycle ahead
   logic [EB-1:0] replay_next;
 
-  assign replay_next = first_index(replay_ready | install_request);
+  // install passes are registered before the pick, and one just issued is masked so that it
+  // is not offered twice
+  logic [N-1:0] install_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
+      install_ready <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        install_ready[i] <= install_request[i] && !(issue_install && issue_entry == EB'(i));
+      end
+    end
+  end
+
+  // an eviction may send a ready entry back to waiting in this cycle, so no replay is offered
+  // for the next one
+  assign replay_next = first_index(replay_ready | install_ready);
+
+  // replay fields picked through and-or trees
+  logic [N-1:0] replay_pick;
+  logic         replay_lookup;
+  logic [2:0]   replay_pick_way;
+  logic         replay_pick_dirty;
+  logic [3:0]   replay_pick_part;
+  line_key_t    replay_pick_key;
+  logic [5:0]   replay_pick_opcode;
+  logic [7:0]   replay_pick_txnid;
+  logic [6:0]   replay_pick_srcid;
+
+  assign replay_pick = first_one_hot(replay_ready | install_ready);
+
+  always_comb begin
+    replay_lookup = 1'b0;
+    replay_pick_way = '0;
+    replay_pick_dirty = 1'b0;
+    replay_pick_part = '0;
+    replay_pick_key = '0;
+    replay_pick_opcode = '0;
+    replay_pick_txnid = '0;
+    replay_pick_srcid = '0;
+    for (int i = 0; i < N; i++) begin
+      if (replay_pick[i]) begin
+        replay_lookup = replay_lookup | replay_ready[i];
+        replay_pick_way = replay_pick_way | way[i];
+        replay_pick_dirty = replay_pick_dirty | install_dirty[i];
+        replay_pick_part = replay_pick_part | part_id[i];
+        replay_pick_key = replay_pick_key | key[i];
+        replay_pick_opcode = replay_pick_opcode | opcode[i];
+        replay_pick_txnid = replay_pick_txnid | txnid[i];
+        replay_pick_srcid = replay_pick_srcid | srcid[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
       replay_valid <= 1'b0;
     end else begin
-      replay_valid <= |(replay_ready | install_request);
+      replay_valid <= |(replay_ready | install_ready) && !s3_hold && !slc_victim_create;
     end
   end
 
   always_ff @(posedge clk) begin
     replay_index <= replay_next;
-    if (!replay_ready[replay_next]) begin
-      replay_kind <= REPLAY_INSTALL;
-    end else if (kind[replay_next] == KIND_REQUEST) begin
-      replay_kind <= REPLAY_LOOKUP;
-    end else begin
-      replay_kind <= REPLAY_MATCH;
-    end
-    replay_way <= way[replay_next];
-    replay_dirty <= install_dirty[replay_next];
-    replay_req.part_id <= part_id[replay_next];
-    replay_req.ns <= key[replay_next].ns;
-    replay_req.addr <= key[replay_next].addr;
-    replay_req.opcode <= opcode[replay_next];
-    replay_req.txnid <= txnid[replay_next];
-    replay_req.srcid <= srcid[replay_next];
+    replay_kind <= replay_lookup ? REPLAY_LOOKUP : REPLAY_INSTALL;
+    replay_way <= replay_pick_way;
+    replay_dirty <= replay_pick_dirty;
+    replay_req.part_id <= replay_pick_part;
+    replay_req.ns <= replay_pick_key.ns;
+    replay_req.addr <= replay_pick_key.addr;
+    replay_req.opcode <= replay_pick_opcode;
+    replay_req.txnid <= replay_pick_txnid;
+    replay_req.srcid <= replay_pick_srcid;
     replay_req.tgtid <= node_id;
   end
 
 
   // txdat credits held, less the beats promised
   logic [2:0]  issue_history;
-  logic        issue_possible;
   logic [4:0]  promised;
   logic [4:0]  promised_next;
   logic [4:0]  credits_held;
@@ -574,20 +664,19 @@ module tracker
   logic        release_credits;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       issue_history <= '0;
     end else begin
       issue_history <= {issue_history[1:0], issue_valid};
     end
   end
 
-  assign issue_possible = !issue_history[0] && !issue_history[2];
   assign credits_held = {1'b0, txdat_credits};
   assign credits_free = credits_held - promised;
 
   // formed from the two registers every cycle rather than registered, because the
   // credit count in chi_link moves while this unit's clock is stopped
-  assign credits_ok = credits_free >= 5'd2;
+  assign credits_ok = send_start ? credits_free >= 5'd4 : credits_free >= 5'd2;
   assign hit_beat0 = fast_history[1];
   assign hit_beat1 = fast_history[2];
   assign release_credits = s2_valid && s2_read && !look_fast;
@@ -609,7 +698,7 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       promised <= '0;
       fast_history <= '0;
     end else begin
@@ -639,6 +728,7 @@ module tracker
 
   // compdata from a fill buffer, in slots that hits leave free
   logic [N-1:0]  send_request;
+  logic [N-1:0]  send_ready_entries;
   logic          send_candidate;
   logic [EB-1:0] send_entry;
   logic [1:0]    send_fill;
@@ -649,11 +739,13 @@ module tracker
   logic          send_credits;
 
   assign send_slot_free = fast_history == '0;
-  assign send_credits = issue_possible ? credits_free >= 5'd4 : credits_free >= 5'd2;
+  // a read that issues beside a starting send needs two more credits, so it waits instead.
+  // Holding the send back for four credits would hang it when the crosspoint grants fewer.
+  assign send_credits = credits_free >= 5'd2;
   assign send_start = send_candidate && !send_second && send_slot_free && send_credits;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       send_candidate <= 1'b0;
       send_second <= 1'b0;
     end else begin
@@ -661,14 +753,24 @@ module tracker
       if (send_start) begin
         send_candidate <= 1'b0;
       end else if (!send_candidate && !send_second) begin
-        send_candidate <= |send_request;
+        send_candidate <= |send_ready_entries;
       end
     end
   end
 
+  // registered like the other picks; an entry is not offered again before its compdata_todo
+  // has cleared, because no candidate is loaded in the two cycles of a send
   logic [EB-1:0] send_next;
 
-  assign send_next = first_index(send_request);
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      send_ready_entries <= '0;
+    end else begin
+      send_ready_entries <= send_request;
+    end
+  end
+
+  assign send_next = first_index(send_ready_entries);
 
   always_ff @(posedge clk) begin
     if (!send_candidate && !send_second) begin
@@ -714,8 +816,9 @@ module tracker
   logic          wb_grant;
   logic [EB-1:0] wb_grant_entry;
   logic [1:0]    wb_grant_index;
+  logic          r_pool_take;
 
-  assign fill_grant = |fill_request && !(&fill_busy);
+  assign fill_grant = |fill_request && !(&fill_busy) && !r_pool_take;
   assign fill_grant_entry = first_index(fill_request);
   assign fill_grant_index = first_free(fill_busy);
   assign wb_grant = |wb_request && !(&wb_busy);
@@ -727,16 +830,35 @@ module tracker
   logic [N-1:0]  snp_request;
   logic          rsp_load;
   logic [EB-1:0] rsp_entry;
+  logic [N-1:0]  rsp_pick;
   logic          snp_load;
   logic [EB-1:0] snp_entry;
 
-  assign rsp_load = |rsp_request && (!txrsp_valid || txrsp_ready);
-  assign rsp_entry = first_index(rsp_request);
-  assign snp_load = |snp_request && (!txsnp_valid || txsnp_ready);
-  assign snp_entry = first_index(snp_request);
+  // every per-entry request below is registered before its pick, so that the pick starts from
+  // flip-flops. The entry just picked is masked, and a request stays raised until it is picked.
+  logic [N-1:0] rsp_ready_entries;
+  logic [N-1:0] snp_ready_entries;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
+      rsp_ready_entries <= '0;
+      snp_ready_entries <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        rsp_ready_entries[i] <= rsp_request[i] && !(rsp_load && rsp_pick[i]);
+        snp_ready_entries[i] <= snp_request[i] && !(snp_load && snp_entry == EB'(i));
+      end
+    end
+  end
+
+  assign rsp_load = |rsp_ready_entries && (!txrsp_valid || txrsp_ready);
+  assign rsp_entry = first_index(rsp_ready_entries);
+  assign rsp_pick = first_one_hot(rsp_ready_entries);
+  assign snp_load = |snp_ready_entries && (!txsnp_valid || txsnp_ready);
+  assign snp_entry = first_index(snp_ready_entries);
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
       txrsp_valid <= 1'b0;
       txsnp_valid <= 1'b0;
     end else begin
@@ -753,25 +875,37 @@ module tracker
     end
   end
 
+  // response fields picked through and-or trees
   logic [EB-1:0] txrsp_entry;
+  logic [6:0]    rsp_tgtid;
+  logic [7:0]    rsp_txnid;
+  logic          rsp_write;
+  logic          rsp_clean_unique;
+
+  always_comb begin
+    rsp_tgtid = '0;
+    rsp_txnid = '0;
+    rsp_write = 1'b0;
+    rsp_clean_unique = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      if (rsp_pick[i]) begin
+        rsp_tgtid = rsp_tgtid | srcid[i];
+        rsp_txnid = rsp_txnid | txnid[i];
+        rsp_write = rsp_write | opcode[i] == REQ_WRITE_BACK_FULL | opcode[i] == REQ_WRITE_EVICT_FULL;
+        rsp_clean_unique = rsp_clean_unique | opcode[i] == REQ_CLEAN_UNIQUE;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rsp_load) begin
       txrsp_entry <= rsp_entry;
-      txrsp.tgtid <= srcid[rsp_entry];
+      txrsp.tgtid <= rsp_tgtid;
       txrsp.srcid <= node_id;
-      txrsp.txnid <= txnid[rsp_entry];
+      txrsp.txnid <= rsp_txnid;
       txrsp.dbid <= 8'(rsp_entry);
-      if (opcode[rsp_entry] == REQ_WRITE_BACK_FULL || opcode[rsp_entry] == REQ_WRITE_EVICT_FULL) begin
-        txrsp.opcode <= RSP_COMP_DBID_RESP;
-        txrsp.resp <= RESP_I;
-      end else if (opcode[rsp_entry] == REQ_CLEAN_UNIQUE) begin
-        txrsp.opcode <= RSP_COMP;
-        txrsp.resp <= RESP_UC;
-      end else begin
-        txrsp.opcode <= RSP_COMP;
-        txrsp.resp <= RESP_I;
-      end
+      txrsp.opcode <= rsp_write ? RSP_COMP_DBID_RESP : RSP_COMP;
+      txrsp.resp <= (!rsp_write && rsp_clean_unique) ? RESP_UC : RESP_I;
     end
     if (snp_load) begin
       txsnp.targets <= snp_targets[snp_entry];
@@ -791,13 +925,56 @@ module tracker
   logic          aw_load;
   logic [EB-1:0] aw_entry;
 
-  assign ar_load = |ar_request && (!ar_valid || ar_ready);
-  assign ar_entry = first_index(ar_request);
-  assign aw_load = |aw_request && (!aw_valid || aw_ready);
-  assign aw_entry = first_index(aw_request);
+  logic [N-1:0] ar_ready_entries;
+  logic [N-1:0] aw_ready_entries;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
+      ar_ready_entries <= '0;
+      aw_ready_entries <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        ar_ready_entries[i] <= ar_request[i] && !(ar_load && ar_entry == EB'(i));
+        aw_ready_entries[i] <= aw_request[i] && !(aw_load && aw_entry == EB'(i));
+      end
+    end
+  end
+
+  assign ar_load = |ar_ready_entries && (!ar_valid || ar_ready);
+  assign ar_entry = first_index(ar_ready_entries);
+
+  logic [N-1:0] ar_pick;
+  line_key_t    ar_pick_key;
+
+  assign ar_pick = first_one_hot(ar_ready_entries);
+
+  always_comb begin
+    ar_pick_key = '0;
+    for (int i = 0; i < N; i++) begin
+      if (ar_pick[i]) begin
+        ar_pick_key = ar_pick_key | key[i];
+      end
+    end
+  end
+  assign aw_load = |aw_ready_entries && (!aw_valid || aw_ready);
+  assign aw_entry = first_index(aw_ready_entries);
+
+  logic [N-1:0] aw_pick;
+  line_key_t    aw_pick_key;
+
+  assign aw_pick = first_one_hot(aw_ready_entries);
+
+  always_comb begin
+    aw_pick_key = '0;
+    for (int i = 0; i < N; i++) begin
+      if (aw_pick[i]) begin
+        aw_pick_key = aw_pick_key | key[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
       ar_valid <= 1'b0;
       aw_valid <= 1'b0;
     end else begin
@@ -816,15 +993,80 @@ module tracker
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      ar_id <= AXI_ID_W'(ar_entry);
-      ar_key <= key[ar_entry];
+      ar_key <= ar_pick_key;
     end
     if (aw_load) begin
       aw_id <= AXI_ID_W'(aw_entry);
-      aw_key <= key[aw_entry];
+      aw_key <= aw_pick_key;
       aw_buffer <= wb_index[aw_entry];
     end
   end
+
+  // every read uses one axi id, so read data returns in ar order and is never interleaved
+  logic [N-1:0][EB-1:0] read_order;
+  logic [EB-1:0]        read_head;
+  logic [EB-1:0]        read_tail;
+  logic [EB:0]          reads_waiting;
+  logic                 r_first;
+  logic [EB-1:0]        r_entry;
+
+  assign r_first = r_valid && !r_beat;
+  assign r_entry = read_order[read_head];
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      read_head <= '0;
+      read_tail <= '0;
+      reads_waiting <= '0;
+    end else begin
+      if (ar_load) begin
+        read_tail <= read_tail == EB'(N - 1) ? '0 : read_tail + 1'b1;
+      end
+      if (r_valid && r_beat) begin
+        read_head <= read_head == EB'(N - 1) ? '0 : read_head + 1'b1;
+      end
+      reads_waiting <= reads_waiting + (EB + 1)'(ar_load) - (EB + 1)'(r_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      read_order[read_tail] <= ar_entry;
+    end
+  end
+
+  // fill buffers held for the first beats of the next read bursts. axi_rready is raised only
+  // against a buffer held here, so read data never waits for a buffer that waits for read
+  // data. Two are held so that back-to-back bursts need no gap.
+  logic [1:0]      r_pool_count;
+  logic [1:0][1:0] r_pool_index;
+  logic [1:0]      r_burst_buffer;
+
+  assign r_pool_take = r_pool_count != 2'd2 && (EB + 1)'(r_pool_count) < reads_waiting && !(&fill_busy);
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      r_pool_count <= '0;
+      r_reserve <= 1'b0;
+    end else begin
+      r_pool_count <= r_pool_count + 2'(r_pool_take) - 2'(r_first);
+      r_reserve <= r_pool_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_first) begin
+      r_pool_index[0] <= r_pool_index[1];
+      r_burst_buffer <= r_pool_index[0];
+    end
+    if (r_pool_take) begin
+      r_pool_index[r_pool_count - 2'(r_first)] <= fill_grant_index;
+    end
+  end
+
+  assign fill_axi_we = r_valid;
+  assign fill_axi_index = r_beat ? r_burst_buffer : r_pool_index[0];
+  assign fill_axi_beat = r_beat;
 
   // background bank operations: fill writes and readouts
   logic [N-1:0]  bank_request;
@@ -835,18 +1077,29 @@ module tracker
   logic [1:0]    bg_buffer;
   logic [EB-1:0] bg_entry;
   logic          write_second;
-  logic [1:0]    write_second_buffer;
   logic          read_to_fill;
   logic [1:0]    read_buffer;
   logic [EB-1:0] read_entry;
   logic          readout_done;
 
-  assign bank_load = |bank_request && !bg_valid;
-  assign bank_entry = first_index(bank_request);
+  logic [N-1:0] bank_ready_entries;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      bank_ready_entries <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        bank_ready_entries[i] <= bank_request[i] && !(bank_load && bank_entry == EB'(i));
+      end
+    end
+  end
+
+  assign bank_load = |bank_ready_entries && !bg_valid;
+  assign bank_entry = first_index(bank_ready_entries);
   assign bank_accept = bg_valid && bg_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       bg_valid <= 1'b0;
       write_second <= 1'b0;
     end else begin
@@ -868,9 +1121,6 @@ module tracker
       bg_to_fill <= fill_write_todo[bank_entry] || readout_to_fill[bank_entry];
       bg_buffer <= (fill_write_todo[bank_entry] || readout_to_fill[bank_entry]) ? fill_index[bank_entry] : wb_index[bank_entry];
     end
-    if (bank_accept) begin
-      write_second_buffer <= bg_buffer;
-    end
     if (bank_accept && !bg_write) begin
       read_to_fill <= bg_to_fill;
       read_buffer <= bg_buffer;
@@ -878,7 +1128,9 @@ module tracker
     end
   end
 
-  assign fill_line_index = write_second ? write_second_buffer : bg_buffer;
+  // bg_buffer still names the written line in the second cycle of a write, because the next
+  // background operation can load only after bg_valid has fallen
+  assign fill_line_index = bg_buffer;
   assign readout_done = bg_read_valid && bg_read_beat;
 
   // inbound data: readouts into a fill buffer take the rxdat port first
@@ -962,29 +1214,35 @@ module tracker
   assign wb_bank_beat = bg_read_beat;
 
   // inbound responses and axi beats
-  logic [EB-1:0] rsp_entry_in;
-  logic          rsp_entry_ok;
-  logic          compack_in;
-  logic          snpresp_in;
-  logic [1:0]    rsp_cluster;
-  logic [EB-1:0] r_entry;
   logic [EB-1:0] b_entry;
 
-  assign rsp_entry_in = rsp.txnid[EB-1:0];
-  assign rsp_entry_ok = rsp.txnid < 8'(N) && valid[rsp_entry_in];
-  assign compack_in = rsp_valid && rsp_entry_ok && rsp.opcode == RSP_COMP_ACK;
-  assign snpresp_in = rsp_valid && rsp_entry_ok && rsp.opcode == RSP_SNP_RESP;
-  assign rsp_cluster = cluster_of(rsp.srcid, cluster_id);
-  assign r_entry = r_id[EB-1:0];
+  // responses are decoded into per-entry strobes a cycle before they are used, because the
+  // response register sits at the west edge
+  logic [N-1:0] compack_in;
+  logic [N-1:0] snpresp_in;
+  logic [3:0]   rsp_cluster;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      compack_in <= '0;
+      snpresp_in <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        compack_in[i] <= rsp_valid && rsp.opcode == RSP_COMP_ACK && rsp.txnid == 8'(i);
+        snpresp_in[i] <= rsp_valid && rsp.opcode == RSP_SNP_RESP && rsp.txnid == 8'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_cluster <= 4'b1 << cluster_of(rsp.srcid, cluster_id);
+  end
   assign b_entry = b_id[EB-1:0];
-  assign fill_axi_we = r_valid;
-  assign fill_axi_index = fill_index[r_entry];
-  assign fill_axi_beat = r_beat;
 
   // per-entry conditions
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      started[i] = valid[i] && !waiting[i] && !replay_ready[i] && !looking[i] && !hold[i];
+      started[i] = valid[i] && !waiting_now[i] && !replay_ready[i] && !looking_now[i] && !hold[i];
       snoops_done[i] = !snp_todo[i] && snp_pending[i] == '0;
       buffers_ready[i] = (!need_fill[i] || has_fill[i]) && (!need_wb[i] || has_wb[i]);
       sending[i] = send_second && send_entry == EB'(i);
@@ -1000,11 +1258,12 @@ module tracker
 
       install_request[i] = started[i] && install_todo[i] && !fill_write_todo[i] && !fill_write_busy[i] &&
                            !write_wait[i] && snoops_done[i] && !ar_todo[i] && !ar_busy[i];
-      fill_request[i] = started[i] && need_fill[i] && !has_fill[i];
+      fill_request[i] = started[i] && need_fill[i] && !has_fill[i] && !ar_busy[i] && !(ar_todo[i] && snoops_done[i]);
+      fill_drop[i] = started[i] && has_fill[i] && ar_todo[i] && snoops_done[i] && !snp_data_kept[i];
       wb_request[i] = started[i] && need_wb[i] && !has_wb[i];
       snp_request[i] = started[i] && snp_todo[i] && buffers_ready[i];
       rsp_request[i] = started[i] && rsp_todo[i] && buffers_ready[i] && snoops_done[i] && !readout_todo[i] && !readout_busy[i];
-      ar_request[i] = started[i] && ar_todo[i] && snoops_done[i] && has_fill[i] && !snp_data_kept[i];
+      ar_request[i] = started[i] && ar_todo[i] && snoops_done[i] && !has_fill[i] && !snp_data_kept[i];
       aw_request[i] = started[i] && aw_todo[i] && has_wb[i] && wb_beats[i] == 2'b11;
       send_request[i] = started[i] && compdata_todo[i] && fill_beats[i] == 2'b11 && snoops_done[i] &&
                         !ar_todo[i] && !ar_busy[i] && !readout_todo[i] && !readout_busy[i];
@@ -1017,13 +1276,38 @@ module tracker
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      released[i] = waiting[i] && retire[wait_index[i]];
+      released[i] = waiting[i] && wait_vector[i] == '0;
     end
+  end
+
+  // wait vectors: loaded at issue, cleared entry by entry as entries retire, and added to by
+  // new evictions
+  logic [N-1:0][N-1:0] wait_next;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      if (fresh[i]) begin
+        wait_next[i] = issue_vector & ~retire;
+      end else if (s3_hold && s3_entry == EB'(i)) begin
+        wait_next[i] = hold_vector;
+      end else begin
+        wait_next[i] = wait_vector[i] & ~retire;
+      end
+      for (int j = 0; j < N; j++) begin
+        if ((filter_add[i] && s3_entry == EB'(j)) || (slc_add[i] && s2_slc_victim == EB'(j))) begin
+          wait_next[i][j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_vector <= wait_next;
   end
 
   // entry updates
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       valid <= '0;
       reserved <= '0;
       waiting <= '0;
@@ -1067,13 +1351,16 @@ module tracker
         end
         if (released[i]) begin
           waiting[i] <= 1'b0;
-          replay_ready[i] <= 1'b1;
+          replay_ready[i] <= !eviction[i];
         end
 
         // buffers no longer needed
         if (fill_done[i]) begin
           has_fill[i] <= 1'b0;
           need_fill[i] <= 1'b0;
+        end
+        if (fill_drop[i]) begin
+          has_fill[i] <= 1'b0;
         end
         if (wb_done[i]) begin
           has_wb[i] <= 1'b0;
@@ -1091,7 +1378,7 @@ module tracker
         end
 
         // issue of a new request or a replay
-        if (issue_valid && !issue_install && issue_entry == EB'(i)) begin
+        if (issue_lookup && issue_entry == EB'(i)) begin
           replay_ready[i] <= 1'b0;
           if (issue_new) begin
             valid[i] <= 1'b1;
@@ -1116,19 +1403,14 @@ module tracker
             write_wait[i] <= 1'b0;
             install_todo[i] <= 1'b0;
             lock[i] <= 1'b0;
-            tail[i] <= 1'b1;
-          end
-          if (chained && chain_waits) begin
-            waiting[i] <= 1'b1;
-            wait_index[i] <= chain_index;
-          end else if (chained) begin
-            replay_ready[i] <= 1'b1;
-          end else if (issue_lookup) begin
-            looking[i] <= 1'b1;
           end
         end
-        if (issue_new && chained && chain_waits && chain_index == EB'(i)) begin
-          tail[i] <= 1'b0;
+        if (fresh[i]) begin
+          if (issue_chained) begin
+            waiting[i] <= 1'b1;
+          end else begin
+            looking[i] <= 1'b1;
+          end
         end
 
         // reservations for the victims that the lookup may create
@@ -1239,7 +1521,6 @@ module tracker
           key[i] <= sf_victim_key;
           opcode[i] <= '0;
           hold[i] <= 1'b1;
-          tail[i] <= 1'b1;
           install_todo[i] <= 1'b0;
           snp_todo[i] <= 1'b1;
           snp_opcode[i] <= SNP_CLEAN_INVALID;
@@ -1264,11 +1545,15 @@ module tracker
         end
 
         // dirty slc victim: read out, then written to memory
+        // the reserved entry takes the victim's line and way whether or not the victim is created,
+        // which keeps the late create decision off their enables
+        if (s2_valid && s2_slc_victim == EB'(i)) begin
+          key[i] <= slc_victim_key;
+          way[i] <= slc_victim_way;
+        end
         if (slc_victim_create && s2_slc_victim == EB'(i)) begin
           valid[i] <= 1'b1;
           kind[i] <= KIND_SLC_VICTIM;
-          key[i] <= slc_victim_key;
-          tail[i] <= 1'b1;
           install_todo[i] <= 1'b0;
           opcode[i] <= '0;
           snp_todo[i] <= 1'b0;
@@ -1287,7 +1572,6 @@ module tracker
           compack_wait[i] <= 1'b0;
           write_wait[i] <= 1'b0;
           lock[i] <= 1'b1;
-          way[i] <= slc_victim_way;
           resp[i] <= RESP_I;
         end
 
@@ -1296,8 +1580,13 @@ module tracker
           hold[i] <= 1'b0;
           if (|hold_vector) begin
             waiting[i] <= 1'b1;
-            wait_index[i] <= first_index(hold_vector);
           end
+        end
+
+        // a new eviction of the line of a waiting request
+        if (filter_add[i] || slc_add[i]) begin
+          waiting[i] <= 1'b1;
+          replay_ready[i] <= 1'b0;
         end
 
         // buffer grants
@@ -1322,7 +1611,7 @@ module tracker
         if (txrsp_valid && txrsp_ready && txrsp_entry == EB'(i)) begin
           rsp_busy[i] <= 1'b0;
         end
-        if (rsp_load && rsp_entry == EB'(i)) begin
+        if (rsp_load && rsp_pick[i]) begin
           rsp_todo[i] <= 1'b0;
           rsp_busy[i] <= 1'b1;
         end
@@ -1373,11 +1662,11 @@ module tracker
         end
 
         // inbound responses
-        if (compack_in && rsp_entry_in == EB'(i)) begin
+        if (compack_in[i]) begin
           compack_wait[i] <= 1'b0;
         end
-        if (snpresp_in && rsp_entry_in == EB'(i)) begin
-          snp_pending[i][rsp_cluster] <= 1'b0;
+        if (snpresp_in[i]) begin
+          snp_pending[i] <= snp_pending[i] & ~rsp_cluster;
         end
 
         // inbound data
@@ -1435,11 +1724,14 @@ module tracker
         end
 
         // axi beats and responses
-        if (r_valid && r_entry == EB'(i)) begin
-          fill_beats[i][r_beat] <= 1'b1;
-          if (r_beat) begin
-            ar_busy[i] <= 1'b0;
-          end
+        if (r_first && r_entry == EB'(i)) begin
+          has_fill[i] <= 1'b1;
+          fill_index[i] <= r_pool_index[0];
+          fill_beats[i] <= 2'b01;
+        end
+        if (r_valid && r_beat && r_entry == EB'(i)) begin
+          fill_beats[i][1] <= 1'b1;
+          ar_busy[i] <= 1'b0;
         end
         if (b_valid && b_entry == EB'(i)) begin
           b_wait[i] <= 1'b0;
@@ -1450,12 +1742,12 @@ module tracker
 
   // buffer ownership
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fill_busy <= '0;
       wb_busy <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
-        if (has_fill[i] && (fill_done[i] || retire[i])) begin
+        if (has_fill[i] && (fill_done[i] || fill_drop[i] || retire[i])) begin
           fill_busy[fill_index[i]] <= 1'b0;
         end
         if (has_wb[i] && (wb_done[i] || retire[i])) begin
@@ -1465,7 +1757,7 @@ module tracker
       if (wb_release_valid) begin
         wb_busy[wb_release_index] <= 1'b0;
       end
-      if (fill_grant) begin
+      if (fill_grant || r_pool_take) begin
         fill_busy[fill_grant_index] <= 1'b1;
       end
       if (wb_grant) begin
@@ -1492,7 +1784,7 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       events <= '0;
       entries_in_use <= '0;
       entries_active <= 1'b0;
@@ -1511,7 +1803,7 @@ module tracker
   end
 
   assign buffers_busy = |fill_busy || |wb_busy;
-  assign busy = |valid || |reserved || s1_valid || s2_valid || s3_hold || replay_valid || |issue_history ||
+  assign busy = |valid || |compack_in || |snpresp_in || |reserved || s1_valid || s2_valid || s3_hold || replay_valid || |issue_history ||
                 txrsp_valid || txsnp_valid || ar_valid || aw_valid || bg_valid || write_second ||
                 send_candidate || send_second || |fast_history || promised != '0 || |events || entries_active;
 

@@ -73,10 +73,20 @@ reason = "fixed by the AXI profile: two-beat INCR bursts of 32-byte beats, line-
 
 [[allow]]
 what = "constant_output"
-names = ["axi_arid[5]", "axi_awid[5]", "chi_txdat_flit[41]", "chi_txdat_flit[42]",
+names = ["axi_awid[5]", "chi_txdat_flit[41]", "chi_txdat_flit[42]",
   "chi_txdat_flit[43]", "chi_txrsp_flit[34]", "chi_txrsp_flit[35]", "chi_txrsp_flit[36]",
   "chi_txsnp_flit[12]", "chi_txsnp_flit[13]", "chi_txsnp_flit[14]"]
-reason = "AXI IDs, DBID and the snoop TxnID carry a tracker entry index, which needs 5 of their bits at 32 entries"
+reason = "AWID, DBID and the snoop TxnID carry a tracker entry index, which needs 5 of their bits at 32 entries"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid"]
+reason = "every read uses ARID 0, so that read bursts return in order and never interleave"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid"]
+reason = "every read uses ARID 0, so RID carries nothing the slice needs"
 
 [[allow]]
 what = "constant_output"

@@ -78,6 +78,14 @@ module axi_memory
   bit           data_gaps;
   int           read_error_every;
   int           write_error_every;
+  bit           interleave;
+  bit           first_beats_first;
+  int           gather_reads;
+  int           gather_timeout;
+
+  // results
+  int           reads_outstanding;
+  int           reads_outstanding_max;
 
   burst_t       reads [$];
   burst_t       writes [$];
@@ -91,6 +99,10 @@ module axi_memory
   burst_t       response_current;
   int           read_count;
   int           write_count;
+  burst_t       started [$];
+  bit           beat_driven;
+  burst_t       beat_burst;
+  bit           beat_second;
 
   longint       now;
   longint       reset_edges;
@@ -118,6 +130,11 @@ module axi_memory
     data_gaps = 0;
     read_error_every = 0;
     write_error_every = 0;
+    interleave = 0;
+    first_beats_first = 0;
+    gather_reads = 0;
+    gather_timeout = 200;
+    reads_outstanding_max = 0;
     now = 0;
     reset_edges = 0;
     awready = 1'b0;
@@ -145,6 +162,10 @@ module axi_memory
     response_active = 0;
     read_count = 0;
     write_count = 0;
+    started.delete();
+    beat_driven = 0;
+    beat_second = 0;
+    reads_outstanding = 0;
     cycles_up = 0;
     have_aw = 0;
     have_ar = 0;
@@ -155,7 +176,7 @@ module axi_memory
   endfunction
 
   function automatic bit quiet();
-    return reads.size() == 0 && writes.size() == 0 && responses.size() == 0 && write_data.size() == 0 && !read_active && !response_active;
+    return reads.size() == 0 && writes.size() == 0 && responses.size() == 0 && write_data.size() == 0 && !read_active && !response_active && started.size() == 0 && !beat_driven;
   endfunction
 
   function automatic longint latency(int low, int high);
@@ -178,7 +199,12 @@ module axi_memory
         return 1;
       end
     end
-    return read_active && read_current.line == line;
+    foreach (started[i]) begin
+      if (started[i].line == line) begin
+        return 1;
+      end
+    end
+    return (read_active && read_current.line == line) || (beat_driven && beat_burst.line == line);
   endfunction
 
   function automatic string address_problem(address_t a);
@@ -190,9 +216,6 @@ module axi_memory
     end
     if (a.prot[0] != 1'b0 || a.prot[2] != 1'b0) begin
       return $sformatf("prot %b", a.prot);
-    end
-    if (a.id >= TRACKER_ENTRIES) begin
-      return $sformatf("ID %0d beyond the tracker", a.id);
     end
     return "";
   endfunction
@@ -214,10 +237,8 @@ module axi_memory
     if (reading(line)) begin
       fail($sformatf("second AXI read of %s while one is in flight", line_name(line)));
     end
-    foreach (reads[i]) begin
-      if (reads[i].id == int'(a.id)) begin
-        fail($sformatf("AXI read ID %0d reused while outstanding", a.id));
-      end
+    if (a.id != '0) begin
+      fail($sformatf("AXI read %s with ARID %0d, expected 0", line_name(line), a.id));
     end
     waiting = reads_waiting.exists(line) ? reads_waiting[line] : 0;
     fetched = reads_fetched.exists(line) ? reads_fetched[line] : 0;
@@ -225,8 +246,6 @@ module axi_memory
       fail($sformatf("AXI read of %s that no outstanding read needs", line_name(line)));
     end
     reads_fetched[line] = fetched + 1;
-    read_entry[line] = int'(a.id);
-    entry_begin(a.id, line, "AXI read");
     axi_reads_seen++;
     read_count++;
     burst.id = int'(a.id);
@@ -234,6 +253,89 @@ module axi_memory
     burst.due = now + latency(read_latency_min, read_latency_max);
     burst.error = read_error_every > 0 && read_count % read_error_every == 0;
     reads.push_back(burst);
+    reads_outstanding++;
+    if (reads_outstanding > reads_outstanding_max) begin
+      reads_outstanding_max = reads_outstanding;
+    end
+  endfunction
+
+  // bursts of one ID return in order, and bursts of different IDs may interleave beat by beat
+  function automatic bit oldest_of_id(int index);
+    foreach (started[i]) begin
+      if (started[i].id == reads[index].id) begin
+        return 0;
+      end
+    end
+    if (beat_driven && beat_burst.id == reads[index].id) begin
+      return 0;
+    end
+    for (int i = 0; i < index; i++) begin
+      if (reads[i].id == reads[index].id) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int pick_read();
+    int count;
+    int choice;
+    count = 0;
+    foreach (reads[i]) begin
+      if (reads[i].due <= now && oldest_of_id(i)) begin
+        count++;
+      end
+    end
+    if (count == 0) begin
+      return -1;
+    end
+    choice = int'($urandom_range(count - 1, 0));
+    foreach (reads[i]) begin
+      if (reads[i].due <= now && oldest_of_id(i)) begin
+        if (choice == 0) begin
+          return i;
+        end
+        choice--;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void pick_beat();
+    int fresh [$];
+    int choice;
+    longint first_due;
+    beat_driven = 0;
+    if (hold_reads) begin
+      return;
+    end
+    foreach (reads[i]) begin
+      if (reads[i].due <= now && oldest_of_id(i)) begin
+        fresh.push_back(i);
+        first_due = fresh.size() == 1 || reads[i].due < first_due ? reads[i].due : first_due;
+      end
+    end
+
+    // hold back the first beats until several bursts can start together
+    if (gather_reads > 0 && started.size() == 0 && fresh.size() > 0 && fresh.size() < gather_reads && now - first_due < gather_timeout) begin
+      return;
+    end
+    if (fresh.size() > 0 && (first_beats_first || started.size() == 0 || $urandom_range(1, 0) == 0)) begin
+      choice = fresh[$urandom_range(fresh.size() - 1, 0)];
+      beat_burst = reads[choice];
+      reads.delete(choice);
+      beat_second = 0;
+      beat_driven = 1;
+      if (beat_burst.error) begin
+        axi_errors_sent++;
+      end
+    end else if (started.size() > 0) begin
+      choice = $urandom_range(started.size() - 1, 0);
+      beat_burst = started[choice];
+      started.delete(choice);
+      beat_second = 1;
+      beat_driven = 1;
+    end
   endfunction
 
   function automatic void take_write(address_t a);
@@ -252,6 +354,9 @@ module axi_memory
       fail($sformatf("AXI write to %s while a read of it is in flight", line_name(line)));
     end
     writes_in_flight[line] = 1;
+    if (a.id >= TRACKER_ENTRIES) begin
+      fail($sformatf("AXI write %s with AWID %0d beyond the tracker", line_name(line), a.id));
+    end
     entry_begin(a.id, line, "AXI write");
     axi_writes_seen++;
     write_count++;
@@ -302,8 +407,11 @@ module axi_memory
     if ($isunknown({awvalid, wvalid, arvalid, bready, rready})) begin
       fail("AXI valid or ready unknown out of reset");
     end
-    if (!bready || !rready) begin
-      fail($sformatf("BREADY %b RREADY %b out of reset", bready, rready));
+    if (!bready) begin
+      fail("BREADY low out of reset");
+    end
+    if (rvalid && !rready && (interleave ? beat_driven && beat_second : read_active && read_second)) begin
+      fail("RREADY low within a read burst");
     end
     if (aw_stalled && (!awvalid || aw != stalled_aw)) begin
       fail("AW changed before it was accepted");
@@ -430,36 +538,60 @@ module axi_memory
       end
 
       // read data, two beats a burst
-      if (read_active && rvalid && rready) begin
-        if (read_second) begin
-          read_active = 0;
-          read_second = 0;
-          entry_end(read_current.id);
-        end else begin
-          read_second = 1;
+      if (interleave) begin
+        if (beat_driven && rvalid && rready) begin
+          if (beat_second) begin
+            reads_outstanding--;
+          end else begin
+            started.push_back(beat_burst);
+          end
+          beat_driven = 0;
         end
-      end
-      if (!read_active && !hold_reads) begin
-        index = pick_due(reads);
-        if (index >= 0) begin
-          read_current = reads[index];
-          reads.delete(index);
-          read_active = 1;
-          read_second = 0;
-          if (read_current.error) begin
-            axi_errors_sent++;
+        if (!beat_driven) begin
+          pick_beat();
+        end
+        if (beat_driven) begin
+          data = golden.memory_value(beat_burst.line);
+          rvalid <= 1'b1;
+          rid <= AXI_ID_W'(beat_burst.id);
+          rdata <= beat_second ? data[511:256] : data[255:0];
+          rlast <= beat_second;
+          rresp <= beat_second && beat_burst.error ? SLVERR : 2'b00;
+        end else begin
+          rvalid <= 1'b0;
+        end
+      end else begin
+        if (read_active && rvalid && rready) begin
+          if (read_second) begin
+            read_active = 0;
+            read_second = 0;
+            reads_outstanding--;
+          end else begin
+            read_second = 1;
           end
         end
-      end
-      if (read_active && !(data_gaps && $urandom_range(3, 0) == 0)) begin
-        data = golden.memory_value(read_current.line);
-        rvalid <= 1'b1;
-        rid <= AXI_ID_W'(read_current.id);
-        rdata <= read_second ? data[511:256] : data[255:0];
-        rlast <= read_second;
-        rresp <= read_second && read_current.error ? SLVERR : 2'b00;
-      end else begin
-        rvalid <= 1'b0;
+        if (!read_active && !hold_reads) begin
+          index = pick_read();
+          if (index >= 0) begin
+            read_current = reads[index];
+            reads.delete(index);
+            read_active = 1;
+            read_second = 0;
+            if (read_current.error) begin
+              axi_errors_sent++;
+            end
+          end
+        end
+        if (read_active && ((rvalid && !rready) || !(data_gaps && $urandom_range(3, 0) == 0))) begin
+          data = golden.memory_value(read_current.line);
+          rvalid <= 1'b1;
+          rid <= AXI_ID_W'(read_current.id);
+          rdata <= read_second ? data[511:256] : data[255:0];
+          rlast <= read_second;
+          rresp <= read_second && read_current.error ? SLVERR : 2'b00;
+        end else begin
+          rvalid <= 1'b0;
+        end
       end
 
       next_awready = $urandom_range(99, 0) < ready_percent;

@@ -6,6 +6,7 @@ module slc_tb;
 
   localparam real REG_PERIOD_NS = 10.0;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam real REVIEW_WATCHDOG_NS = 1000000.0;
   localparam int QUIET_TIMEOUT = 20000;
   localparam int TX_RSP = 0;
   localparam int TX_SNP = 1;
@@ -874,6 +875,14 @@ module slc_tb;
     expect_writes(writes_start, 0, "data sent with state I");
     transact_quietly(2, REQ_READ_SHARED, a, 4'd0);
 
+    // the discarded write left the other filter entries of its set in place
+    for (int t = 0; t < 24; t++) begin
+      p = line_at(1'b0, 'h810 + t, 'hb0);
+      if (golden.holders(p) != 0) begin
+        transact_quietly(0, REQ_READ_UNIQUE, p, 4'd0);
+      end
+    end
+
     // stored data forwarded
     a = line_at(1'b0, 'h900, 'hc0);
     transact(0, REQ_READ_UNIQUE, a, 4'd0, resp);
@@ -1025,6 +1034,45 @@ module slc_tb;
     u_mesh.hold_comp_ack.delete();
     wait_quiet("chained requests and a filter eviction");
 
+    // request right behind the fill that evicts its dirty line
+    for (int gap = 1; gap <= 3; gap++) begin
+      p = line_at(1'b0, 'hf80 + gap * 2, 'h3c + gap);
+      q = line_at(1'b0, 'hf81 + gap * 2, 'h3c + gap);
+      transact(3, REQ_READ_UNIQUE, p, 4'd0, resp);
+      u_mesh.store(3, p);
+      transact_quietly(3, REQ_WRITE_BACK_FULL, p, 4'd5);
+      cycles(30);
+      ready = u_mesh.now + 4;
+      key = u_mesh.request_as(2, cluster_id[2], REQ_READ_SHARED, q, 4'd5, 1'b0, 1'b0, ready);
+      key = u_mesh.request_as(1, cluster_id[1], REQ_READ_SHARED, p, 4'd0, 1'b0, 1'b0, ready + gap);
+      wait_quiet("request behind the eviction of its dirty line");
+    end
+
+    // a replayed request keeps its own partition
+    // reads held at CompAck fill the tracker step by step, so that the replay comes from entries across it
+    for (int depth = 0; depth <= 18; depth++) begin
+      a = line_at(1'b0, 'h1000 + depth, 'h3a);
+      transact(0, REQ_READ_UNIQUE, a, 4'd0, resp);
+      u_mesh.store(0, a);
+      for (int i = 0; i < depth; i++) begin
+        p = line_at(1'b0, 'h1100 + depth * 32 + i, 'h50 + i);
+        u_mesh.hold_comp_ack[golden.holding(3, p)] = 1;
+        key = u_mesh.request(3, REQ_READ_SHARED, p, 4'd0);
+      end
+      u_mesh.hold_comp_ack[golden.holding(2, a)] = 1;
+      key = u_mesh.request(2, REQ_READ_UNIQUE, a, 4'd0);
+      wait_answered(key, "ReadUnique held at CompAck");
+      fill_key = u_mesh.request(1, REQ_READ_SHARED, a, 4'd1);
+      cycles(10);
+      key = u_mesh.request(2, REQ_READ_SHARED, line_at(1'b0, 'h1020 + depth, 'h3b), 4'd0);
+      cycles(40);
+      writes_start = axi_writes_seen;
+      u_mesh.hold_comp_ack.delete();
+      wait_done(fill_key, "ReadShared of partition 1 behind a ReadUnique");
+      wait_quiet("replay in partition 1");
+      expect_writes(writes_start, 1, $sformatf("dirty snoop data for a replayed ReadShared of a partition with no way, %0d reads open", depth));
+    end
+
     // chains over the whole tracker
     lines.delete();
     for (int i = 0; i < 8; i++) begin
@@ -1054,7 +1102,11 @@ module slc_tb;
 
   task automatic test_credits();
     line_key_t lines [$];
+    line_key_t a;
     logic [14:0] keys [$];
+    logic [14:0] key;
+    logic [14:0] write_key;
+    logic [2:0] resp;
     int finished;
 
     reset_all();
@@ -1149,6 +1201,46 @@ module slc_tb;
         fail($sformatf("ReadUnique of %s did not leave cluster 1 the only holder", line_name(lines[i])));
       end
     end
+    release_all(lines);
+
+    // misses on two and three data credits
+    // the slice keeps the credits it already holds, so hits use them up before the misses start
+    for (int limit = 2; limit <= 3; limit++) begin
+      u_mesh.credit_limit[TX_DAT] = limit;
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(u_mesh.request(i % CLUSTERS, REQ_READ_SHARED, lines[i], 4'd0));
+      end
+      wait_quiet($sformatf("hits on %0d data credits", limit));
+      for (int i = 0; i < 12; i++) begin
+        keys.push_back(u_mesh.request(i % CLUSTERS, REQ_READ_SHARED, line_at(1'b0, 'hc40 + limit * 16 + i, 'h60 + i), 4'd0));
+        keys.push_back(u_mesh.request((i + 1) % CLUSTERS, REQ_READ_SHARED, lines[i], 4'd0));
+      end
+      wait_quiet($sformatf("misses and hits on %0d data credits", limit));
+      release_all(lines);
+    end
+    u_mesh.credit_limit[TX_DAT] = 15;
+
+    // replayed hit waits for data credits
+    a = line_at(1'b0, 'hc80, 'h70);
+    transact(0, REQ_READ_UNIQUE, a, 4'd0, resp);
+    u_mesh.store(0, a);
+    u_mesh.answer_delay_min = 200;
+    write_key = u_mesh.request(0, REQ_WRITE_BACK_FULL, a, 4'd0);
+    wait_answered(write_key, "WriteBackFull with its data held back");
+    key = u_mesh.request(1, REQ_READ_SHARED, a, 4'd0);
+    cycles(20);
+    u_mesh.credit_limit[TX_DAT] = 0;
+    for (int i = 0; i < 8 && u_mesh.credits_held[TX_DAT] >= 2; i++) begin
+      transact_quietly(2, REQ_READ_SHARED, lines[i], 4'd0);
+    end
+    wait_done(write_key, "WriteBackFull with its data held back");
+    cycles(100);
+    if (u_mesh.answered(key)) begin
+      fail("ReadShared replayed behind a write and answered with fewer than two data credits");
+    end
+    u_mesh.answer_delay_min = 0;
+    u_mesh.credit_limit[TX_DAT] = 15;
+    wait_quiet("replayed hit short of data credits");
     release_all(lines);
 
     // inbound credit returns
@@ -1252,12 +1344,14 @@ module slc_tb;
     end
     u_memory.write_latency_min = 150;
     u_memory.write_latency_max = 150;
+    u_memory.ready_percent = 25;
     writes_start = axi_writes_seen;
     foreach (lines[i]) begin
       key = u_mesh.request(i % CLUSTERS, REQ_WRITE_BACK_FULL, lines[i], 4'd1);
     end
     wait_quiet("writebacks beyond the buffers");
     expect_writes(writes_start, 8, "dirty writebacks that no way can take");
+    u_memory.ready_percent = 100;
     u_memory.write_latency_min = 2;
     u_memory.write_latency_max = 8;
 
@@ -1521,9 +1615,550 @@ module slc_tb;
     final_checks();
   endtask
 
+  // review cases, each after its own reset
+  localparam int CASE_ERROR_LIMIT = 8;
+  localparam int CASE_CYCLE_LIMIT = 60000;
+
+  task automatic default_environment();
+    for (int ch = 0; ch < 3; ch++) begin
+      u_mesh.credit_limit[ch] = TX_CREDIT_MAX;
+      u_mesh.credit_return_delay[ch] = 2;
+    end
+    u_mesh.request_gap = 1;
+    u_mesh.answer_delay_min = 0;
+    u_mesh.answer_delay_max = 0;
+    u_mesh.comp_ack_delay_max = 0;
+    u_mesh.data_gaps = 0;
+    u_mesh.forget_shared = 0;
+    u_mesh.varied_answers = 0;
+    u_mesh.hold_comp_ack.delete();
+    u_mesh.give_up_on_snoop.delete();
+    u_memory.ready_percent = 100;
+    u_memory.read_latency_min = 4;
+    u_memory.read_latency_max = 12;
+    u_memory.write_latency_min = 2;
+    u_memory.write_latency_max = 8;
+    u_memory.hold_reads = 0;
+    u_memory.data_gaps = 0;
+    u_memory.read_error_every = 0;
+    u_memory.write_error_every = 0;
+    u_memory.interleave = 0;
+    u_memory.first_beats_first = 0;
+    u_memory.gather_reads = 0;
+  endtask
+
+  // these live in the module because Verilator loses a task's own variables in the processes it forks
+  int case_index;
+  int case_start;
+
+  task automatic review_case(int index, string name);
+    case_index = index;
+    case_start = errors;
+    test_name = {"review ", name};
+    default_environment();
+    fork
+      review_body(case_index);
+      wait (errors - case_start >= CASE_ERROR_LIMIT);
+      begin
+        cycles(CASE_CYCLE_LIMIT);
+        fail($sformatf("sub-case still running after %0d cycles", CASE_CYCLE_LIMIT));
+      end
+    join_any
+    disable fork;
+    if (errors == case_start) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL %0d errors", name, errors - case_start);
+    end
+  endtask
+
+  task automatic review_body(int index);
+    case (index)
+      0: review_power_up();
+      1: review_reset_mid_traffic();
+      2: review_eviction_overtake_filter();
+      3: review_eviction_overtake_victim();
+      4: review_snoop_waits_every_ack();
+      5: review_eviction_waits_every_ack();
+      6: review_false_tag_discarded_write();
+      7: review_false_tag_write_state_i();
+      8: review_false_tag_clean_snoop();
+      9: review_unique_hit_sharer();
+      10: review_unique_hit_sharer_refill();
+      11: review_miss_interleave();
+      default: fail($sformatf("no review case %0d", index));
+    endcase
+  endtask
+
+  task automatic test_review();
+    string names [12] = '{"power_up", "reset_mid_traffic", "eviction_overtake_filter", "eviction_overtake_victim",
+      "snoop_waits_every_ack", "eviction_waits_every_ack", "false_tag_discarded_write", "false_tag_write_state_i",
+      "false_tag_clean_snoop", "unique_hit_sharer", "unique_hit_sharer_refill", "miss_interleave"};
+    error_limit = 200;
+    foreach (names[i]) begin
+      review_case(i, names[i]);
+    end
+    test_name = "review";
+  endtask
+
+  // nothing leaves the slice until the tag clear after reset has ended
+  task automatic expect_cleared_first(logic [14:0] key, longint released, string what);
+    int unsigned reads_start;
+    int unsigned writes_start;
+    reads_start = axi_reads_seen;
+    writes_start = axi_writes_seen;
+    while (u_mesh.now - released < 256) begin
+      @(posedge clk);
+      if (u_mesh.tx_flits[TX_RSP] + u_mesh.tx_flits[TX_SNP] + u_mesh.tx_flits[TX_DAT] != 0 || axi_reads_seen != reads_start || axi_writes_seen != writes_start) begin
+        fail($sformatf("%s: CHI flit or AXI request %0d cycles after rst_n rose, before the 256-cycle tag clear could end", what, u_mesh.now - released));
+        break;
+      end
+    end
+    wait_answered(key, what);
+  endtask
+
+  // way 0 of the other line's SLC set keeps that line's data with its tag invalid
+  task automatic stale_way(line_key_t other);
+    transact_quietly(2, REQ_READ_SHARED, other, 4'd5);
+    transact_quietly(3, REQ_READ_UNIQUE, other, 4'd0);
+  endtask
+
+  task automatic fill_filter_set(line_key_t line, int first_tag);
+    for (int t = 0; t < 15; t++) begin
+      transact_quietly(2 + t % 2, REQ_READ_SHARED, line_at(1'b0, first_tag + t, int'(line.addr[13:6])), 4'd0);
+    end
+  endtask
+
+  // the eviction leaves the slice only after the CompAck it waits for
+  task automatic expect_evicted(line_key_t line, cluster_mask_t clusters, string what);
+    for (int i = 0; i < 2000 && (golden.holders(line) & clusters) != 0; i++) begin
+      @(posedge clk);
+    end
+    if ((golden.holders(line) & clusters) != 0) begin
+      fail($sformatf("%s: 15 lines in its filter set did not evict %s from cluster mask %b", what, line_name(line), golden.holders(line) & clusters));
+    end
+  endtask
+
+  task automatic wait_done_quietly(logic [14:0] key, int limit);
+    for (int i = 0; i < limit && !u_mesh.done(key); i++) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic review_power_up();
+    line_key_t lines [$];
+    line_key_t first;
+    logic [14:0] key;
+    logic [2:0] resp;
+    longint released;
+    int unsigned reads_start;
+
+    // the run is started with +verilator+rand+reset+2, so the macros power up with random rows
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(8);
+    forget_system();
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.3) reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.4) rst_n = 1'b1;
+    released = u_mesh.now;
+    first = line_at(1'b0, 'h2000, 'h11);
+    key = u_mesh.request(0, REQ_READ_SHARED, first, 4'd0);
+    expect_cleared_first(key, released, "first request after power-up");
+    wait_quiet("first request after power-up");
+
+    reads_start = axi_reads_seen;
+    for (int i = 0; i < 64; i++) begin
+      lines.push_back(line_at(1'b0, 'h2010 + i, i * 4 + 2));
+    end
+    warm(lines, 4'd0);
+    expect_reads(reads_start, 64, "first reads of 64 lines after power-up");
+    for (int t = 0; t < 12; t++) begin
+      transact_quietly(t % CLUSTERS, REQ_READ_SHARED, line_at(1'b0, 'h2060 + t, 'h91), 4'd0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      transact(i % CLUSTERS, REQ_READ_UNIQUE, lines[i], 4'd0, resp);
+      u_mesh.store(i % CLUSTERS, lines[i]);
+      transact_quietly(i % CLUSTERS, REQ_WRITE_BACK_FULL, lines[i], 4'd0);
+    end
+    read_back(lines);
+    final_checks();
+  endtask
+
+  task automatic review_reset_mid_traffic();
+    line_key_t stale;
+    line_key_t pending;
+    line_key_t dirty;
+    line_key_t owned;
+    logic [14:0] key;
+    logic [2:0] resp;
+    longint released;
+    int unsigned reads_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    stale = line_at(1'b0, 'h2100, 'h21);
+    pending = line_at(1'b0, 'h2101, 'ha1);
+    dirty = line_at(1'b0, 'h2102, 'h23);
+    owned = line_at(1'b0, 'h2103, 'h24);
+    stale_way(stale);
+    transact(1, REQ_READ_UNIQUE, dirty, 4'd0, resp);
+    u_mesh.store(1, dirty);
+    transact_quietly(1, REQ_WRITE_BACK_FULL, dirty, 4'd0);
+    transact_quietly(0, REQ_READ_UNIQUE, owned, 4'd0);
+
+    // reset with a fill's AXI read outstanding
+    u_memory.hold_reads = 1;
+    reads_start = axi_reads_seen;
+    key = u_mesh.request(0, REQ_READ_SHARED, pending, 4'd5);
+    for (int i = 0; i < 6; i++) begin
+      key = u_mesh.request(1 + i % 3, REQ_READ_SHARED, line_at(1'b0, 'h2110 + i, 'h30 + i), 4'd0);
+    end
+    for (int i = 0; i < 400 && !(reads_fetched.exists(pending) && reads_fetched[pending] > 0); i++) begin
+      @(posedge clk);
+    end
+    if (!(reads_fetched.exists(pending) && reads_fetched[pending] > 0)) begin
+      fail($sformatf("no AXI read of %s before the reset", line_name(pending)));
+    end
+    cycles(3);
+    main_reset_assert();
+    cycles(20);
+    u_memory.hold_reads = 0;
+    main_reset_release();
+    released = u_mesh.now;
+    key = u_mesh.request(1, REQ_READ_SHARED, pending, 4'd0);
+    expect_cleared_first(key, released, "first request after rst_n");
+    wait_done(key, "read of a line whose fill was cut by rst_n");
+    transact_quietly(2, REQ_READ_SHARED, dirty, 4'd0);
+    transact_quietly(1, REQ_READ_UNIQUE, owned, 4'd0);
+    transact_quietly(3, REQ_READ_SHARED, stale, 4'd0);
+    final_checks();
+  endtask
+
+  task automatic review_eviction_overtake_filter();
+    line_key_t line;
+    logic [14:0] owner_key;
+    logic [14:0] reader_key;
+
+    reset_all();
+    line = line_at(1'b0, 'h2200, 'h40);
+    u_mesh.hold_comp_ack[golden.holding(0, line)] = 1;
+    owner_key = u_mesh.request(0, REQ_READ_UNIQUE, line, 4'd0);
+    wait_answered(owner_key, "ReadUnique held at CompAck");
+    reader_key = u_mesh.request(1, REQ_READ_SHARED, line, 4'd0);
+    cycles(20);
+    fill_filter_set(line, 'h2210);
+    cycles(50);
+    if (u_mesh.answered(reader_key)) begin
+      fail("ReadShared answered while the ReadUnique before it awaited CompAck");
+    end
+
+    // the owner writes the line as soon as its CompAck has gone
+    u_mesh.hold_comp_ack.delete();
+    wait_done_quietly(owner_key, 2000);
+    if (golden.state(0, line) == HOLD_UC) begin
+      u_mesh.store(0, line);
+    end else begin
+      fail($sformatf("owner of %s lost its copy before it sent CompAck", line_name(line)));
+    end
+    for (int i = 0; i < QUIET_TIMEOUT && !u_mesh.answered(reader_key); i++) begin
+      @(posedge clk);
+    end
+    if (golden.state(0, line) != HOLD_I) begin
+      fail($sformatf("ReadShared of %s answered before the filter eviction invalidated the owner's copy", line_name(line)));
+    end
+    wait_done(reader_key, "ReadShared behind the ReadUnique");
+    expect_evicted(line, 4'b0001, "filter eviction against a waiting request");
+    final_checks();
+  endtask
+
+  task automatic review_eviction_overtake_victim();
+    line_key_t line;
+    line_key_t other;
+    logic [14:0] reader_key;
+    logic [14:0] writer_key;
+    logic [14:0] key;
+    logic [2:0] resp;
+    int unsigned writes_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    line = line_at(1'b0, 'h2300, 'h44);
+    other = line_at(1'b0, 'h2301, 'hc4);
+    transact(3, REQ_READ_UNIQUE, line, 4'd0, resp);
+    u_mesh.store(3, line);
+    transact_quietly(3, REQ_WRITE_BACK_FULL, line, 4'd5);
+
+    // a hit waits for CompAck and a ReadUnique waits behind it
+    u_mesh.hold_comp_ack[golden.holding(0, line)] = 1;
+    reader_key = u_mesh.request(0, REQ_READ_SHARED, line, 4'd0);
+    wait_answered(reader_key, "hit held at CompAck");
+    writer_key = u_mesh.request(1, REQ_READ_UNIQUE, line, 4'd0);
+    cycles(20);
+
+    // the only way of partition 5 holds the dirty line
+    u_memory.write_latency_min = 300;
+    u_memory.write_latency_max = 300;
+    writes_start = axi_writes_seen;
+    key = u_mesh.request(2, REQ_READ_SHARED, other, 4'd5);
+    wait_done(key, "fill that replaces the dirty line");
+    cycles(30);
+    expect_writes(writes_start, 1, "dirty line replaced in the only way of its partition");
+    u_mesh.hold_comp_ack.delete();
+    wait_done(writer_key, "ReadUnique behind the hit");
+    wait_quiet("dirty victim against a waiting request");
+    final_checks();
+  endtask
+
+  // two shared readers whose CompAcks are both withheld, the second one passed the first
+  task automatic two_shared_readers(line_key_t line, string what);
+    logic [14:0] first_key;
+    logic [14:0] second_key;
+    u_mesh.hold_comp_ack[golden.holding(0, line)] = 1;
+    u_mesh.hold_comp_ack[golden.holding(1, line)] = 1;
+    first_key = u_mesh.request(0, REQ_READ_SHARED, line, 4'd0);
+    wait_answered(first_key, {what, ", first ReadShared"});
+    second_key = u_mesh.request(1, REQ_READ_SHARED, line, 4'd0);
+    for (int i = 0; i < 200 && !u_mesh.answered(second_key); i++) begin
+      @(posedge clk);
+    end
+    if (!u_mesh.answered(second_key)) begin
+      note($sformatf("%s: the second ReadShared waits for the first one's CompAck", what));
+    end
+  endtask
+
+  // CompAcks come back one at a time, the later one after a long wait
+  task automatic release_readers(line_key_t line, int first_cluster);
+    u_mesh.hold_comp_ack.delete(golden.holding(first_cluster, line));
+    cycles(300);
+    u_mesh.hold_comp_ack.delete(golden.holding(1 - first_cluster, line));
+  endtask
+
+  task automatic review_snoop_waits_every_ack();
+    line_key_t line;
+    logic [14:0] unique_key;
+
+    reset_all();
+    for (int order = 0; order < 2; order++) begin
+      line = line_at(1'b0, 'h2400 + order, 'h48 + order);
+      two_shared_readers(line, $sformatf("CompAck order %0d", order));
+      unique_key = u_mesh.request(2, REQ_READ_UNIQUE, line, 4'd0);
+      cycles(100);
+      if (u_mesh.answered(unique_key)) begin
+        fail("ReadUnique answered while both ReadShared requests of its line awaited CompAck");
+      end
+      release_readers(line, order);
+      wait_quiet("ReadUnique behind two shared readers");
+      if (golden.state(2, line) != HOLD_UC || golden.state(0, line) != HOLD_I || golden.state(1, line) != HOLD_I) begin
+        fail($sformatf("after the ReadUnique clusters 0 to 2 hold %s %s %s", hold_name(golden.state(0, line)), hold_name(golden.state(1, line)), hold_name(golden.state(2, line))));
+      end
+    end
+    final_checks();
+  endtask
+
+  task automatic review_eviction_waits_every_ack();
+    line_key_t line;
+
+    reset_all();
+    for (int order = 0; order < 2; order++) begin
+      line = line_at(1'b0, 'h2500 + order * 'h20, 'h4c + order);
+      two_shared_readers(line, $sformatf("CompAck order %0d", order));
+      fill_filter_set(line, 'h2510 + order * 'h20);
+      cycles(100);
+      release_readers(line, order);
+      expect_evicted(line, 4'b0011, "filter eviction behind two shared readers");
+      wait_quiet("filter eviction behind two shared readers");
+    end
+    final_checks();
+  endtask
+
+  // the owner gives up its copy to a SnpShared, and its WriteBackFull follows with state I
+  task automatic review_false_tag_discarded_write();
+    line_key_t stale;
+    line_key_t line;
+    logic [14:0] write_key;
+    logic [2:0] resp;
+    int unsigned writes_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd1, 32'h00);
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    stale = line_at(1'b0, 'h2600, 'h50);
+    line = line_at(1'b0, 'h2601, 'hd0);
+    stale_way(stale);
+    transact(0, REQ_READ_UNIQUE, line, 4'd0, resp);
+    u_mesh.store(0, line);
+    u_mesh.give_up_on_snoop[golden.holding(0, line)] = 1;
+    write_key = u_mesh.request_held(0, REQ_WRITE_BACK_FULL, line, 4'd5);
+    writes_start = axi_writes_seen;
+    transact(1, REQ_READ_SHARED, line, 4'd1, resp);
+    expect_resp(resp, RESP_SC, "ReadShared that snooped a dirty owner");
+    u_mesh.release_request(write_key);
+    wait_done(write_key, "WriteBackFull after its owner gave up the line");
+    wait_quiet("discarded write");
+    expect_writes(writes_start, 1, "dirty snoop data with no way free, then a discarded write");
+    transact_quietly(2, REQ_READ_SHARED, line, 4'd0);
+    final_checks();
+  endtask
+
+  // the owner keeps SC after the snoop, drops it silently, and sends its write data with state I
+  task automatic review_false_tag_write_state_i();
+    line_key_t stale;
+    line_key_t line;
+    logic [14:0] write_key;
+    logic [2:0] resp;
+    int unsigned writes_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd1, 32'h00);
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    stale = line_at(1'b0, 'h2700, 'h54);
+    line = line_at(1'b0, 'h2701, 'hd4);
+    stale_way(stale);
+    transact(0, REQ_READ_UNIQUE, line, 4'd0, resp);
+    u_mesh.store(0, line);
+    write_key = u_mesh.request_held(0, REQ_WRITE_BACK_FULL, line, 4'd5);
+    writes_start = axi_writes_seen;
+    transact(1, REQ_READ_SHARED, line, 4'd1, resp);
+    if (golden.state(0, line) != HOLD_SC) begin
+      fail($sformatf("bench error: snooped owner holds %s, not SC", hold_name(golden.state(0, line))));
+    end
+    u_mesh.drop(0, line);
+    u_mesh.release_request(write_key);
+    wait_done(write_key, "WriteBackFull sent with state I");
+    wait_quiet("write with state I");
+    expect_writes(writes_start, 1, "dirty snoop data with no way free, then a write with state I");
+    transact_quietly(2, REQ_READ_SHARED, line, 4'd0);
+    final_checks();
+  endtask
+
+  // a ReadShared that may fill gets clean data from the unique holder and fills nothing
+  task automatic review_false_tag_clean_snoop();
+    line_key_t stale;
+    line_key_t line;
+    logic [2:0] resp;
+    int unsigned reads_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    stale = line_at(1'b0, 'h2800, 'h58);
+    line = line_at(1'b0, 'h2801, 'hd8);
+    stale_way(stale);
+    transact(0, REQ_READ_UNIQUE, line, 4'd0, resp);
+    expect_resp(resp, RESP_UC, "ReadUnique miss with no other holder");
+    reads_start = axi_reads_seen;
+    transact(1, REQ_READ_SHARED, line, 4'd5, resp);
+    expect_resp(resp, RESP_SC, "ReadShared that snooped a clean owner");
+    expect_reads(reads_start, 0, "ReadShared served by clean snoop data");
+    transact(2, REQ_READ_SHARED, line, 4'd0, resp);
+    expect_reads(reads_start, 1, "ReadShared of a line that no way holds");
+    final_checks();
+  endtask
+
+  // data and its sharer's snoop answer for a ReadUnique that hits
+  task automatic review_unique_hit_sharer();
+    line_key_t line;
+    logic [2:0] resp;
+    int unsigned reads_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    line = line_at(1'b0, 'h2900, 'h5c);
+    transact(0, REQ_READ_SHARED, line, 4'd5, resp);
+    expect_resp(resp, RESP_SC, "ReadShared miss that fills");
+    u_mesh.answer_delay_min = 200;
+    reads_start = axi_reads_seen;
+    transact(1, REQ_READ_UNIQUE, line, 4'd0, resp);
+    expect_resp(resp, RESP_UC, "ReadUnique hit with a sharer");
+    expect_reads(reads_start, 0, "ReadUnique hit with a sharer");
+    final_checks();
+  endtask
+
+  task automatic review_unique_hit_sharer_refill();
+    line_key_t line;
+    line_key_t other;
+    logic [14:0] key;
+    logic [14:0] fill_key;
+    logic [2:0] resp;
+    int unsigned snoops_start;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    line = line_at(1'b0, 'h2a00, 'h60);
+    other = line_at(1'b0, 'h2a01, 'he0);
+    transact(0, REQ_READ_SHARED, line, 4'd5, resp);
+    u_mesh.answer_delay_min = 200;
+    snoops_start = snoops_seen;
+    key = u_mesh.request(1, REQ_READ_UNIQUE, line, 4'd0);
+    for (int i = 0; i < 200 && snoops_seen == snoops_start; i++) begin
+      @(posedge clk);
+    end
+    if (snoops_seen == snoops_start) begin
+      fail($sformatf("no snoop for the ReadUnique of %s", line_name(line)));
+    end
+
+    // another line of the set may take the way while the snoop answer is awaited
+    fill_key = u_mesh.request(2, REQ_READ_SHARED, other, 4'd5);
+    wait_done(fill_key, "fill into the set while the ReadUnique waits");
+    if (u_mesh.answered(key)) begin
+      fail("ReadUnique answered before its snoop answer");
+    end
+    wait_done(key, "ReadUnique hit with a sharer");
+    transact_quietly(3, REQ_READ_SHARED, other, 4'd0);
+    final_checks();
+  endtask
+
+  // independent misses with memory interleaving the beats of different IDs
+  task automatic review_miss_interleave();
+    line_key_t lines [$];
+    logic [14:0] keys [$];
+    int unsigned reads_start;
+    longint first;
+    real gbps;
+
+    reset_all();
+    u_mesh.credit_limit[TX_DAT] = 10;
+    u_mesh.credit_return_delay[TX_DAT] = 8;
+    u_memory.interleave = 1;
+    u_memory.first_beats_first = 1;
+    u_memory.gather_reads = 8;
+    u_memory.gather_timeout = 24;
+    u_memory.read_latency_min = 95;
+    u_memory.read_latency_max = 105;
+    u_memory.reads_outstanding_max = 0;
+    u_mesh.clear_results();
+    for (int i = 0; i < 32; i++) begin
+      lines.push_back(line_at(1'b0, 'h2b00 + i, i * 8 + 3));
+    end
+    reads_start = axi_reads_seen;
+    first = u_mesh.now;
+    foreach (lines[i]) begin
+      keys.push_back(u_mesh.request_as(i % CLUSTERS, cluster_id[i % CLUSTERS], REQ_READ_SHARED, lines[i], 4'd0, 1'b1, 1'b0, u_mesh.now));
+    end
+    wait_quiet("32 read misses with interleaved read data");
+    expect_reads(reads_start, 32, "32 read misses");
+    if (u_mesh.measured_lines != 32) begin
+      fail($sformatf("%0d of 32 read misses answered", u_mesh.measured_lines));
+    end else begin
+      gbps = 32.0 * 64.0 / real'(u_mesh.window_last - first + 1) * 0.9375;
+      note($sformatf("32 misses answered in cycles %0d to %0d, at most %0d AXI reads outstanding", first, u_mesh.window_last, u_memory.reads_outstanding_max));
+      $display("FIGURE miss_reads_outstanding %0d", u_memory.reads_outstanding_max);
+      $display("FIGURE miss_gbps %.2f", gbps);
+    end
+    if (u_memory.reads_outstanding_max <= 4) begin
+      fail($sformatf("at most %0d AXI reads outstanding for 32 independent misses, so the fill buffers still bound them", u_memory.reads_outstanding_max));
+    end
+    final_checks();
+  endtask
+
+  // the review run keeps going past a failing sub-case, so it gets a longer watchdog
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog after %0.0f ns", WATCHDOG_NS));
+    real limit;
+    limit = $test$plusargs("test=review") ? REVIEW_WATCHDOG_NS : WATCHDOG_NS;
+    #(limit);
+    fail($sformatf("watchdog after %0.0f ns", limit));
     finish_run();
   end
 
@@ -1555,6 +2190,7 @@ module slc_tb;
       "reset_main": test_reset_main();
       "reset_reg": test_reset_reg();
       "registers": test_registers();
+      "review": test_review();
       default: fail($sformatf("unknown run %s", name));
     endcase
     finish_run();

@@ -7,6 +7,7 @@ package slc_tb_pkg;
 
   coherence_model golden;
   int errors;
+  int error_limit = ERROR_LIMIT;
   string test_name;
 
   // events seen at the pins
@@ -23,14 +24,13 @@ package slc_tb_pkg;
   // per-line traffic in flight
   int reads_waiting [line_key_t];
   int reads_fetched [line_key_t];
-  int read_entry [line_key_t];
   int writes_in_flight [line_key_t];
   int snoop_answers_due [line_key_t];
 
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL %0t ps [%s] %s", $time, test_name, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL stopping after %0d errors", errors);
       $finish;
     end
@@ -46,7 +46,6 @@ package slc_tb_pkg;
     end
     reads_waiting.delete();
     reads_fetched.delete();
-    read_entry.delete();
     writes_in_flight.delete();
     snoop_answers_due.delete();
   endfunction
