@@ -1,5 +1,5 @@
 # checks run on every landing
-SIGNOFF_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test
 test:

@@ -75,3 +75,60 @@ cycle ahead of the write removes the decode from this path. The cycle-5 path
 meets its budget with 563 ps to spare.
 
 Not run: clock tree, routing, and hold at FF.
+
+Runs 4 and 5: the RXDAT path, the gate enables and the wait vectors
+--------------------------------------------------------------------
+
+Run 4 (commit 8d6a184, 8 threads) took the RTL with the RXDAT destination
+registered a cycle ahead and every line-buffer write staged one cycle at the
+buffer inputs, the request queue's head selected last, two response registers,
+and the unit clock gates enabled from registered flags. The RXDAT path met,
+and TNS fell from -877 ns to -132 ns, but the cycle-1 path into the tracker's
+tail pointers stayed the worst::
+
+    ss setup: wns -247.7 ps, tns -132024 ps, target wns -53 ps, missed
+
+Run 5 (commit 6348d7a, 8 threads) adds the tracker's wait vectors, which
+replace the youngest-entry chain and its priority select, the response decode
+a cycle early, and the filter's other-holder vector formed in cycle 2. From
+``reports/placed_timing.rpt``::
+
+    ss setup: wns -28.2 ps, tns -5099 ps, target wns -53 ps, met
+
+The worst paths are now the synchronized reset's fanout into the request
+pipeline's pseudo-LRU bits (-28.2 ps) and a fill buffer's CompData into the
+TXDAT output register (``u_tracker.send_fill[0]_reg`` to
+``u_chi_link.chi_txdat_flit[86]_reg``, -26.2 ps). The cycle-1 path
+(``u_chi_link.request_queue_head[35]_reg`` to
+``u_tracker.issue_vector[15]_reg``) meets with 27.2 ps, and the cycle-5 path
+with 530.5 ps. Synthesis gave 79,879 standard cells and placement 52%
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Cycle 1 (ps)
+     - Cycle 5 (ps)
+   * - 3
+     - -230.1
+     - -877
+     - -211
+     - +563
+   * - 4
+     - -247.7
+     - -132
+     - -164.4
+     - +465.7
+   * - 5
+     - -28.2
+     - -5.1
+     - +27.2
+     - +530.5
+
+Separate placements of the same logic on other branches moved the worst path
+by about 100 ps, so the margin of run 5 is small. These runs time ideal
+clocks. The gate enables were also timed with each gate's clock 600 ps ahead
+of the registers, as the tree puts it, and had positive slack at SS.

@@ -68,4 +68,25 @@ ideal clocks before the tree, and hold at FF after it.
      - 39,842 (with macros)
      - `placed_timing <placed_timing.rst>`_
 
-The placed layout of run 3 is in placed.png.
+   * - Placement 4
+     - 8d6a184
+     - detailed placement
+     - -247.7
+     - -132
+     - not run
+     - not routed
+     - not routed
+     - 40,412 (with macros)
+     - `placed_timing <placed_timing.rst>`_
+   * - Placement 5
+     - 6348d7a
+     - detailed placement
+     - -28.2
+     - -5.1
+     - not run
+     - not routed
+     - not routed
+     - 41,094 (with macros)
+     - `placed_timing <placed_timing.rst>`_
+
+The placed layout of run 5 is in placed.png.
