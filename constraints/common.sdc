@@ -38,8 +38,19 @@ set_output_delay {*}$outside -max 590 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # scan
-set scan_inputs [get_ports -filter "direction == input" scan_*]
-set scan_outputs [get_ports -filter "direction == output" scan_*]
+# The last chain shifts the reg_clk registers, so its two ports count from
+# reg_clk, below. The others and scan_en count from clk.
+set reg_clk_chain {scan_in[15] scan_out[15]}
+set scan_inputs {}
+set scan_outputs {}
+foreach port [get_ports scan_*] {
+  if {[get_full_name $port] in $reg_clk_chain} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend scan_inputs $port
+  } else {
+    lappend scan_outputs $port
+  }
+}
 set_input_delay {*}$outside -max 4500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4500 $scan_outputs
@@ -53,6 +64,10 @@ set_input_delay {*}$reg_outside -max 4500 $cfg_inputs
 set_input_delay {*}$reg_outside -min 0 $cfg_inputs
 set_output_delay {*}$reg_outside -max 4500 $cfg_outputs
 set_output_delay {*}$reg_outside -min 0 $cfg_outputs
+set_input_delay {*}$reg_outside -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_outside -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and reg_rst_n assert asynchronously and release through reset_sync, so removal is not checked.

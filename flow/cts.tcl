@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/hold.tcl
 
 read_db $build_dir/placed.odb
 read_timing_views
@@ -9,6 +10,7 @@ set_dont_use $dont_use_cells
 # The platform estimates clock wire at 51 ohm/um. The tree is routed from M4 up
 # and mostly on M5, which has 19.
 set_wire_rc -clock -layer M5
+lap "read"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,6 +44,7 @@ if {[llength $unit_gates] != 7} {
   error "expected 7 unit clock gates, found [llength $unit_gates]"
 }
 detailed_placement
+lap "unit gates"
 
 # The tree builder would give the arrays a macro tree of their own, clocked well
 # before the registers. Their clock pins are taken off until the register tree
@@ -54,14 +57,18 @@ foreach inst $arrays {
 }
 
 # Dummy loads are left out: the tree builder finds no LEF master for the
-# inverter it picks for them (CTS-0118), although the LEF has it.
+# inverter it picks for them (CTS-0118), although the LEF has it. The wide
+# spacing rule on the root nets is left out too: global routing met overflow
+# and dropped it one net pair per round, still unfinished after 50 minutes.
 clock_tree_synthesis \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
   -balance_levels \
   -dont_use_dummy_load \
+  -apply_ndr none \
   -repair_clock_nets
+lap "clock_tree_synthesis"
 
 # arrays on the register tree
 # Each array gets a buffer of its own beside its clock pin, fed from the net that
@@ -141,15 +148,20 @@ foreach entry $feeds {
   [$inst findITerm clk] connect $array_net
   lappend array_buffers [list [$inst getName] [$feed getName] [$leaf_buffer getName] [expr {$distance / $dbu}]]
 }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing
+report_clock_spread stdout
+lap "array clock buffers"
 
 # balance the gated branches
-# The tree builder leaves the branches below different clock gates up to 160 ps
-# apart at SS, though each branch is tight in itself. A group of sinks that
-# arrives early gets a chain of buffers ahead of its own clock gate, or ahead of
-# its leaf buffer where its gate also drives further gates or an array. Two
-# rounds by gate bring each group's mean near the latest group's, and a round
-# by leaf buffer lifts the early leaves left inside a gate's branch. The chains
-# below a unit gate stop with it when the unit is idle.
+# The tree builder leaves the branches below different clock gates up to 320 ps
+# apart at SS, and the leaves below one gate apart as well. A group of sinks
+# that arrives early gets a chain of buffers ahead of its own clock gate, or
+# ahead of its leaf buffer where its gate also drives further gates or an array.
+# Two rounds by gate lift each gate's latest sink to the clock's latest sink,
+# and two rounds by leaf buffer lift each leaf's mean to the same target. The
+# chains below a unit gate stop with it when the unit is idle.
 proc nearest_gate {net} {
   while {1} {
     set driver ""
@@ -212,23 +224,59 @@ proc sink_groups {clock arrays level} {
   return $groups
 }
 
-# One BUFx12 driving the next adds 20 to 24 ps at SS. The first round counts 24
-# and rounds down, so that no group overshoots.
+# the sinks at both ends of the spread, with their drivers, at ss
+proc report_clock_extremes {channel} {
+  global arrays
+  set sinks [all_registers -clock clk -clock_pins]
+  foreach inst $arrays {
+    lappend sinks [lindex [get_pins [$inst getName]/clk] 0]
+  }
+  set arrivals {}
+  foreach pin $sinks {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq "ss"} {
+        lappend arrivals [list [expr {[$path arrival] * 1e12}] $pin]
+      }
+    }
+    $paths finish
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  foreach entry [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+    lassign $entry arrival pin
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [[[driver_of $net] getInst] getName]
+    puts $channel [format "  %5.0f ps  %-48s driven by %s, gate %s" $arrival [get_full_name $pin] \
+      $driver [expr {[set gate [nearest_gate $net]] eq "" ? "none" : [$gate getName]}]]
+  }
+}
+
+# One BUFx12 driving the next adds 20 to 24 ps at SS. Every round but the last
+# counts 24 and rounds down, so that no sink overshoots. The target stays the
+# one the gate rounds found, because a target taken afresh follows the last
+# round's overshoot upwards. Each round measures a legal placement, since
+# spreading a chain over the rows lengthens its wires.
 set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set balance_buffers 0
 set balance_log {}
 foreach {clock clock_arrays} [list clk $arrays reg_clk {}] {
-  foreach {level stage_delay rounding} {gate 24e-12 0.0 gate 20e-12 0.5 leaf 20e-12 0.5} {
+  foreach {level stage_delay rounding} {gate 24e-12 0.0 gate 24e-12 0.0 leaf 24e-12 0.0 leaf 20e-12 0.5} {
+    detailed_placement
     estimate_parasitics -placement
     set groups [sink_groups $clock $clock_arrays $level]
-    set means {}
+    set reference {}
     dict for {point arrivals} $groups {
-      dict set means $point [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$level eq "gate"} {
+        dict set reference $point [tcl::mathfunc::max {*}$arrivals]
+      } else {
+        dict set reference $point [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      }
     }
     if {$level eq "gate"} {
-      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set latest [tcl::mathfunc::max {*}[dict values $reference]]
     }
-    dict for {point mean} $means {
+    dict for {point mean} $reference {
       set stages [expr {int(($latest - $mean) / $stage_delay + $rounding)}]
       if {$stages < 1} continue
       lassign [[$point getInst] getLocation] x y
@@ -246,8 +294,10 @@ foreach {clock clock_arrays} [list clk $arrays reg_clk {}] {
       }
       $point connect $net
     }
-    lappend balance_log [format "%-8s by %-5s %4d groups, latest mean %4.0f ps at ss, %5d buffers" \
-      $clock $level [dict size $means] [expr {$latest * 1e12}] $balance_buffers]
+    lappend balance_log [format "%-8s by %-5s %4d groups, latest %4.0f ps at ss, %5d buffers" \
+      $clock $level [dict size $reference] [expr {$latest * 1e12}] $balance_buffers]
+    puts [lindex $balance_log end]
+    lap "balance $clock by $level"
   }
 }
 detailed_placement
@@ -259,21 +309,36 @@ set reports $build_dir/reports
 file mkdir $reports
 report_clock_skew -setup > $reports/cts_skew_built.rpt
 report_clock_skew -hold >> $reports/cts_skew_built.rpt
+report_clock_spread stdout
+report_clock_extremes stdout
 
 # Port budgets count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $func_sdc
+lap "constraints after the tree"
 
 # repair at both corners
-# Setup repair here is held to the worst fifth of the endpoints and a few passes
-# each, since the bulk of it belongs to placement and a full pass takes hours.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 20
+report_corners stdout
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+}
+# Each setup move takes about 4 s once the tree is built, and the worst paths
+# here end on the unit gates' enables, so the repair is held to 100 moves.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+  -max_iterations 100
+lap "setup repair"
+pad_shift_hold 5 cts
+detailed_placement
+estimate_parasitics -placement
+lap "shift hold"
 repair_timing -hold -hold_margin 5
+lap "hold repair"
 detailed_placement
 check_placement -verbose
 connect_supplies
+lap "legalization"
 
 estimate_parasitics -placement
 write_db $build_dir/cts.odb
@@ -288,11 +353,8 @@ puts $report "array clock buffers"
 foreach entry $array_buffers {
   puts $report [format "  %-40s from %-36s beside %-28s %6.1f um" {*}$entry]
 }
-foreach corner $corners {
-  puts $report [format "%-3s setup wns %9.1f ps  tns %12.1f ps  hold wns %8.1f ps  tns %10.1f ps" $corner \
-    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-}
+report_corners $report
+report_clock_spread $report
 close $report
 foreach corner $corners {
   report_clock_skew -setup -scenes $corner >> $reports/cts.rpt
@@ -303,5 +365,8 @@ report_cts -out_file $reports/cts_tree.rpt
 report_design_area >> $reports/cts.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} \
   -format full_clock_expanded > $reports/cts_timing.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} \
-  -format full_clock_expanded >> $reports/cts_timing.rpt
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {fanout cap slew} \
+    -format full_clock_expanded >> $reports/cts_timing.rpt
+}
+lap "reports"

@@ -1,22 +1,26 @@
 source flow/settings.tcl
 
 read_db $build_dir/global_route.odb
+lap "read"
 
 set reports $build_dir/reports
 file mkdir $reports
 
+lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer $top_signal_layer \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
+lap "detailed route"
 write_db $build_dir/route.odb
 set violations [drt::detailed_route_num_drvs]
 
 # The kit has no antenna rules and no diode cell, so there is nothing for
 # repair_antennas to insert. The check still runs and must find nothing.
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+lap "antenna check"
 
 set report [open $reports/route.rpt w]
 puts $report "router violations $violations"

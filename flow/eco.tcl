@@ -1,10 +1,13 @@
 source flow/settings.tcl
+source flow/hold.tcl
 
 set final_dir $build_dir/final
 set reports $build_dir/reports
 file mkdir $reports
 
-read_db $final_dir/$design.odb
+# The stage starts from the finished database every time, so that a second run
+# does not patch its own patch.
+read_db $build_dir/finish.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -12,33 +15,55 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $final_dir/$design.spef
+  read_spef -corner $corner $build_dir/finish.spef
 }
+lap "read"
 
 proc violations {} {
   global corners
   set found {}
   foreach corner $corners {
-    dict set found setup_$corner [sta::worst_slack -scene $corner -max]
-    dict set found hold_$corner [sta::worst_slack -scene $corner -min]
+    dict set found setup_$corner [format %.1f [sta::worst_slack -scene $corner -max]]
+    dict set found hold_$corner [format %.1f [sta::worst_slack -scene $corner -min]]
   }
   tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -violators}
   dict set found electrical [regexp -all {VIOLATED} $checks]
   return $found
 }
 
+proc write_final {} {
+  global final_dir design build_dir
+  write_db $final_dir/$design.odb
+  write_def $final_dir/$design.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
+}
+
+# An ECO mends what routing left: hold, slew and capacitance, and setup misses
+# of up to 50 ps. A larger setup miss is the netlist's, and rerouting for it
+# here would cost half an hour for nothing.
+set eco_setup_reach -50.0
 set before [violations]
 set report [open $reports/eco.rpt w]
 puts $report "before: $before"
 set to_fix [expr {[dict get $before electrical] > 0}]
+set fix_setup 0
 foreach corner $corners {
-  if {[dict get $before setup_$corner] < 0 || [dict get $before hold_$corner] < 0} {
+  set setup [dict get $before setup_$corner]
+  if {$setup < 0 && $setup >= $eco_setup_reach} {
+    set fix_setup 1
+  }
+  if {[dict get $before hold_$corner] < 0} {
     set to_fix 1
   }
 }
+if {$fix_setup} {
+  set to_fix 1
+}
 if {!$to_fix} {
-  puts $report "nothing to fix"
+  puts $report "nothing within the ECO's reach"
   close $report
+  write_final
+  file copy -force $build_dir/finish.spef $final_dir/$design.spef
   exit
 }
 
@@ -61,16 +86,29 @@ proc net_shapes {block} {
 set block [ord::get_db_block]
 remove_fillers
 set kept [net_shapes $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 global_route -start_incremental
 repair_design
+lap "repair_design"
+pad_shift_hold 5 eco
 repair_timing -hold -hold_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 20
+lap "hold repair"
+if {$fix_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+    -max_iterations 100
+  lap "setup repair"
+}
 
 # Only new and resized cells may move.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -80,35 +118,53 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 connect_supplies
+lap "legalization"
+
+proc tear_up {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
 
 set torn 0
 dict for {name pins} [net_shapes $block] {
   if {![dict exists $kept $name] || [dict get $kept $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr torn
-    }
+    incr torn [tear_up [$block findNet $name]]
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+lap "incremental route"
 
-detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer $top_signal_layer \
-  -output_drc $reports/eco_drc.rpt \
-  -verbose 1
+# The router can stop on a pin that it finds no access to (DRT-1231), on a net
+# that the repair did not touch. That net's wiring is torn up as well and the
+# route is run again.
+lassign [split $signal_layers -] bottom_layer top_layer
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer \
+      -output_drc $reports/eco_drc.rpt \
+      -verbose 1
+  } message]} break
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have} $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  puts "retry after DRT-1231 on $pin_name"
+  incr torn [tear_up [$iterm getNet]]
+}
 set router_violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+lap "detailed route"
 
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 connect_supplies
 check_placement -verbose
-
-write_db $final_dir/$design.odb
-write_def $final_dir/$design.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
+write_final
 
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -116,11 +172,18 @@ write_spef $final_dir/$design.spef
 foreach corner $corners {
   read_spef -corner $corner $final_dir/$design.spef
 }
+lap "extraction"
 puts $report "nets rerouted $torn"
 puts $report "after: [violations]"
 puts $report "router violations $router_violations"
 puts $report "antenna violations $antennas"
+report_corners $report
+report_clock_spread $report
 close $report
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/eco_timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} \
+  -format full_clock_expanded >> $reports/eco_timing.rpt
 
 if {$router_violations || $antennas || ![design_is_routed]} {
   error "eco routing left $router_violations router violations and $antennas antenna violations"

@@ -25,11 +25,18 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", name) for name in lefs]
 options.lefdef_config.read_lef_with_def = False
 
+# KLayout ends with status 0 on sys.exit with a message, so a failure is
+# written out and the status given as a number.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit("no cell %s in %s" % (design, def_file))
+    fail("no cell %s in %s" % (design, def_file))
 
 # cells from the kit's layout
 for cell in layout.each_cell():
@@ -48,12 +55,31 @@ for cell in streamed.each_cell():
         errors.append("cell %s has no layout" % cell.name)
     if cell.name != design and cell.parent_cells() == 0:
         errors.append("cell %s is placed nowhere" % cell.name)
+# A via that the reader could not resolve is dropped with only a warning, so
+# every via that the DEF's wiring names must be a cell with layout here.
+wiring = False
+via_names = set()
+keywords = {"NEW", "RECT", "VIRTUAL", "MASK", "SHAPE", "STYLE"}
+with open(def_file) as text:
+    for line in text:
+        if line.startswith(("NETS", "SPECIALNETS")):
+            wiring = True
+        elif line.startswith(("END NETS", "END SPECIALNETS")):
+            wiring = False
+        elif wiring:
+            via_names.update(name for name in re.findall(r"\)\s+([A-Za-z_]\w*)", line)
+                             if name not in keywords)
+for name in sorted(via_names):
+    cell = streamed.cell("VIA_" + name)
+    if cell is None or cell.is_empty():
+        errors.append("via %s of the DEF is missing from the layout" % name)
+
 top_labels = sum(1 for layer in streamed.layer_indexes()
                  for shape in streamed.cell(design).shapes(layer).each() if shape.is_text())
 if top_labels == 0:
     errors.append("the top cell has no port labels")
 if errors:
-    sys.exit("\n".join(errors))
+    fail("\n".join(errors))
 
 streamed.write(gds_file)
-print("streamed %s: %d cells, %d port labels" % (gds_file, streamed.cells(), top_labels))
+print("streamed %s: %d cells, %d port labels, %d via types" % (gds_file, streamed.cells(), top_labels, len(via_names)))

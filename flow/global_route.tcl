@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/hold.tcl
 
 read_db $build_dir/cts.odb
 read_timing_views
@@ -7,33 +8,72 @@ read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
+lap "read"
 
 set reports $build_dir/reports
 file mkdir $reports
 
+# The route finishes with any overflow left, so that the congestion report and
+# the database can be read, and the stage then stops on it.
+proc route_overflow {args} {
+  tee -variable messages [list global_route {*}$args -allow_congestion -verbose]
+  set overflow 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+
+# The bank columns leave M6 as the only horizontal layer above the arrays, and
+# their read data crosses there, and on M4 in the channels between them. With
+# the platform's reserve of 0.25 on every layer both overflowed, so M6 gets its
+# full capacity and M4 a reserve of 0.10.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.0
 
-pin_access -bottom_routing_layer M1 -top_routing_layer $top_signal_layer
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+pin_access
+lap "pin access"
+set overflow [route_overflow -congestion_report_file $reports/route_congestion.rpt]
+lap "global route"
+if {$overflow} {
+  write_db $build_dir/global_route_overflow.odb
+  error "global route left an overflow of $overflow, see $reports/route_congestion.rpt"
+}
+
+write_db $build_dir/global_route_unrepaired.odb
 
 # hold at global route
 # Hold buffers go in before detailed routing, where a new net costs little.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+report_corners stdout
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+}
+report_checks -path_delay min -scenes ss -format full_clock_expanded -fields {cap slew}
 global_route -start_incremental
+pad_shift_hold 5 global_route
+repair_timing -hold -hold_margin 5
+lap "hold repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 connect_supplies
+lap "incremental route"
 
 estimate_parasitics -global_routing
 write_db $build_dir/global_route.odb
 
 set report [open $reports/global_route.rpt w]
-foreach corner $corners {
-  puts $report [format "%-3s setup wns %9.1f ps  tns %12.1f ps  hold wns %8.1f ps  tns %10.1f ps" $corner \
-    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-}
+puts $report "overflow $overflow"
+report_corners $report
 close $report
 report_design_area >> $reports/global_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/global_route.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/global_route_timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} \
+  -format full_clock_expanded >> $reports/global_route_timing.rpt
+lap "reports"

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/stitch.odb
 read_timing_views
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl

@@ -72,7 +72,7 @@ set pin_length 0.192
 
 # scan
 set scan_chains 16
-set scan_stitched 0
+set scan_stitched 1
 
 # routing
 set signal_layers M2-M7
@@ -143,4 +143,51 @@ proc connect_supplies {} {
   if {[llength $unconnected]} {
     error "[llength $unconnected] supply pins on no net, first: [lindex $unconnected 0]"
   }
+}
+
+# slack at each corner
+proc report_corners {channel} {
+  global corners
+  foreach corner $corners {
+    puts $channel [format "%-3s setup wns %9.1f ps  tns %12.1f ps  hold wns %8.1f ps  tns %10.1f ps" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+}
+
+# latest and earliest clock arrival over every clk sink, arrays included
+proc report_clock_spread {channel} {
+  global corners
+  set sinks [all_registers -clock clk -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks [lindex [get_pins [$inst getName]/clk] 0]
+    }
+  }
+  foreach corner $corners {
+    set arrivals {}
+    foreach pin $sinks {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] eq $corner} {
+          lappend arrivals [expr {[$path arrival] * 1e12}]
+        }
+      }
+      $paths finish
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts $channel [format "%-3s clk sinks %d, latency %.0f to %.0f ps, spread %.0f ps" \
+      $corner [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+  }
+}
+
+# time of each step, in the log
+set step_start [clock seconds]
+proc lap {step} {
+  global step_start
+  set now [clock seconds]
+  puts [format "step %-32s %6d s" $step [expr {$now - $step_start}]]
+  set step_start $now
 }

@@ -3,26 +3,23 @@
 # expanded a second time, once every fragment has been read.
 .SECONDEXPANSION:
 
-stitch_hash = $(call chain,place,flow/settings.tcl flow/stitch.tcl)
-cts_hash = $(call chain,placed,flow/settings.tcl flow/cts.tcl $(sdc_files))
-global_route_hash = $(call chain,cts,flow/settings.tcl flow/global_route.tcl $(sdc_files))
+cts_hash = $(call chain,placed,flow/settings.tcl flow/cts.tcl flow/hold.tcl $(sdc_files))
+global_route_hash = $(call chain,cts,flow/settings.tcl flow/global_route.tcl flow/hold.tcl $(sdc_files))
 route_hash = $(call chain,global_route,flow/settings.tcl flow/detail_route.tcl)
 final_hash = $(call chain,route,flow/settings.tcl flow/finish.tcl $(sdc_files))
-eco_hash = $(call chain,final,flow/settings.tcl flow/eco.tcl $(sdc_files))
+eco_hash = $(call chain,final,flow/settings.tcl flow/eco.tcl flow/hold.tcl $(sdc_files))
 gds_hash = $(call chain,eco,flow/gds.py flow/picture.py)
+views_hash = $(call chain,eco,flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl $(sdc_files))
 
-.PHONY: stitch cts global_route route final eco gds
+.PHONY: cts global_route route final eco gds views check-gds-selftest
 
-stitch: $(BUILD)/stamps/stitch
 cts: $(BUILD)/stamps/cts
 global_route: $(BUILD)/stamps/global_route
 route: $(BUILD)/stamps/route
 final: $(BUILD)/stamps/final
 eco: $(BUILD)/stamps/eco
 gds: $(BUILD)/stamps/gds
-
-$(BUILD)/stamps/stitch: $$(call stale,stitch,$$(BUILD)/stitch.odb) $$(STAMPS)/place
-	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+views: $(BUILD)/stamps/views
 
 $(BUILD)/stamps/cts: $$(call stale,cts,$$(BUILD)/cts.odb) $$(STAMPS)/placed
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
@@ -34,10 +31,10 @@ $(BUILD)/stamps/global_route: $$(call stale,global_route,$$(BUILD)/global_route.
 $(BUILD)/stamps/route: $$(call stale,route,$$(BUILD)/route.odb) $$(STAMPS)/global_route
 	$(call run_stage,route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/route
+$(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/finish.odb) $$(STAMPS)/route
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
-# The ECO rewrites the final database in place when it has something to fix.
+# The ECO reads the finished database and writes the final views, patched or not.
 $(BUILD)/stamps/eco: $$(call stale,eco,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/final
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
@@ -46,3 +43,13 @@ $(BUILD)/stamps/gds: $$(call stale,gds,$$(BUILD)/final/$$(DESIGN).gds) $$(STAMPS
 	    -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$(BUILD)/final/$(DESIGN).gds \
 	  && klayout -zz -r flow/picture.py \
 	    -rd def_file=$(BUILD)/final/$(DESIGN).def -rd png_file=$(BUILD)/final/$(DESIGN).png)
+
+# hand-off views: the abstract, and a timing model for each corner in a
+# session of its own
+view_corners := ss ff tt
+$(BUILD)/stamps/views: $$(call stale,views,$$(BUILD)/final/$$(DESIGN).lef) $$(STAMPS)/eco
+	$(call run_stage,views,$(OPENROAD) flow/abstract.tcl \
+	  $(foreach corner,$(view_corners),&& VIEW_CORNER=$(corner) $(OPENROAD) flow/timing_model.tcl))
+
+check-gds-selftest:
+	tests/cases/gds_selftest.sh

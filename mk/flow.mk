@@ -17,7 +17,8 @@ floorplan_hash := $(call chain,synth,flow/settings.tcl flow/floorplan.tcl $(sdc_
 scan_hash := $(call chain,floorplan,flow/settings.tcl flow/scan.tcl)
 pdn_hash := $(call chain,scan,flow/settings.tcl flow/pdn.tcl)
 place_hash := $(call chain,pdn,flow/settings.tcl flow/place.tcl $(sdc_files))
-repair_hash := $(call chain,place,flow/settings.tcl flow/repair.tcl $(sdc_files))
+stitch_hash := $(call chain,place,flow/settings.tcl flow/stitch.tcl)
+repair_hash := $(call chain,stitch,flow/settings.tcl flow/repair.tcl $(sdc_files))
 placed_hash := $(call chain,repair,flow/settings.tcl flow/detail_place.tcl flow/picture.py $(sdc_files))
 
 # A stage runs again when its stamp is missing or holds another hash, or its
@@ -32,7 +33,7 @@ define run_stage
 @echo $($(1)_hash) > $(STAMPS)/$(1)
 endef
 
-.PHONY: FORCE synth floorplan scan pdn place repair placed detail_place flow-gpl \
+.PHONY: FORCE synth floorplan scan pdn place stitch repair placed detail_place flow-gpl \
   check-floorplan check-floorplan-selftest
 FORCE:
 
@@ -41,6 +42,7 @@ floorplan: $(STAMPS)/floorplan
 scan: $(STAMPS)/scan
 pdn: $(STAMPS)/pdn
 place: $(STAMPS)/place
+stitch: $(STAMPS)/stitch
 repair: $(STAMPS)/repair
 placed detail_place: $(STAMPS)/placed
 
@@ -56,7 +58,11 @@ $(STAMPS)/pdn: $(call stale,pdn,$(BUILD)/pdn.odb) $(STAMPS)/scan
 $(STAMPS)/place: $(call stale,place,$(BUILD)/place.odb) $(STAMPS)/pdn
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
-$(STAMPS)/repair: $(call stale,repair,$(BUILD)/repair.odb) $(STAMPS)/place
+# Chains are stitched on the globally placed cells, ahead of every repair.
+$(STAMPS)/stitch: $(call stale,stitch,$(BUILD)/stitch.odb) $(STAMPS)/place
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(STAMPS)/repair: $(call stale,repair,$(BUILD)/repair.odb) $(STAMPS)/stitch
 	$(call run_stage,repair,$(OPENROAD) flow/repair.tcl)
 
 $(STAMPS)/placed: $(call stale,placed,$(BUILD)/placed.odb) $(STAMPS)/repair

@@ -56,8 +56,10 @@ proc scan_stops {net} {
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
+    # A chain flop's QN may also drive a functional output through an
+    # inverter, so only the scan outputs end a chain.
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend stops [list port $bterm]
       }
     }

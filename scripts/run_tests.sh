@@ -27,6 +27,7 @@ step signoff_function signoff run signoff/slc_slice.toml --only "$SIGNOFF_GROUPS
 step flow_gpl make flow-gpl
 step floorplan_check make check-floorplan
 step floorplan_check_selftest make check-floorplan-selftest
+step gds_check_selftest make check-gds-selftest
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
