@@ -89,4 +89,15 @@ ideal clocks before the tree, and hold at FF after it.
      - 41,094 (with macros)
      - `placed_timing <placed_timing.rst>`_
 
+   * - Clock tree and global route
+     - 6602e89 RTL, flow of 9c81b4d
+     - global route (0 overflow, clock nets detoured)
+     - -684.8
+     - not recorded
+     - -537.7 at SS before repair
+     - 0
+     - not routed
+     - 41,844 (with macros, after the tree)
+     - `clock_tree <clock_tree.rst>`_
+
 The placed layout of run 5 is in placed.png.
