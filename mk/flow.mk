@@ -70,8 +70,10 @@ $(STAMPS)/placed: $(call stale,placed,$(BUILD)/placed.odb) $(STAMPS)/repair
 	  && klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/placed.def -rd png_file=$(BUILD)/placed.png)
 
 # continuous integration: through global placement, then the early sign-off
-flow-gpl: $(STAMPS)/place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out $(BUILD)/early
+# The early sign-off reads the stitched database, since the func exceptions on
+# the scan ports match no path before the chains exist.
+flow-gpl: $(STAMPS)/stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out $(BUILD)/early
 
 check-floorplan: $(STAMPS)/placed
 	$(OPENROAD) scripts/check_floorplan.tcl
