@@ -162,6 +162,7 @@ module slc_slice
   logic snoop_filter_busy;
   logic data_banks_busy;
   logic tracker_busy;
+  logic tracker_link_due;
   logic buffers_busy;
   logic axi_master_busy;
 
@@ -329,7 +330,7 @@ module slc_slice
   end
 
   assign chi_link_enable = chi_link_busy
-                         | tracker_busy
+                         | tracker_link_due
                          | flit_pending
                          | (|credit_held)
                          | reset_hold[0];
@@ -631,6 +632,7 @@ module slc_slice
     .entries_active     (entries_active),
     .entries_in_use     (entries_in_use),
     .buffers_busy       (buffers_busy),
+    .link_due           (tracker_link_due),
     .busy               (tracker_busy)
   );
 

@@ -109,6 +109,7 @@ module tracker
   output logic                      entries_active,
   output logic [5:0]                entries_in_use,
   output logic                      buffers_busy,
+  output logic                      link_due,
   output logic                      busy
 );
 
@@ -1803,6 +1804,9 @@ module tracker
   end
 
   assign buffers_busy = |fill_busy || |wb_busy;
+  // flits for the link in this cycle, from registers only
+  assign link_due = txrsp_valid || txsnp_valid || |fast_history || send_candidate || send_second;
+
   assign busy = |valid || |compack_in || |snpresp_in || |reserved || s1_valid || s2_valid || s3_hold || replay_valid || |issue_history ||
                 txrsp_valid || txsnp_valid || ar_valid || aw_valid || bg_valid || write_second ||
                 send_candidate || send_second || |fast_history || promised != '0 || |events || entries_active;
