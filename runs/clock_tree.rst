@@ -91,6 +91,59 @@ register: two tree buffers below gate ``_123038_`` take 310 ps and 344 ps
 into 77 fF and 79 fF of detoured wire. A route that clears its overflow that
 way is no base for detailed routing, so routing stopped here.
 
+The tree on the placement 5 netlist
+-----------------------------------
+
+The same flow on the RTL of commit 6348d7a, whose gate enables come from
+registers (``make cts``, 8 threads, 604 s), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6602e89 netlist
+     - 6348d7a netlist
+   * - clk sinks, arrays included
+     - 13,418
+     - 15,737
+   * - spread at SS / FF (ps)
+     - 77 / 66
+     - 51 / 55
+   * - latency at SS (ps)
+     - 716 to 792
+     - 769 to 820
+   * - setup WNS at SS before repair (ps)
+     - -649.7
+     - -630.5
+   * - setup WNS at SS / FF after 100 moves (ps)
+     - -450.0 / -73.9
+     - -257.2 / +17.7
+   * - hold WNS at SS / FF after repair (ps)
+     - +5.5 / +2.9
+     - +5.1 / +4.7
+   * - SI padding
+     - 13,896 BUFx2 on 6,109 pins
+     - 16,480 BUFx2 on 7,069 pins
+   * - hold repair buffers
+     - 1,642
+     - 5,034
+   * - cells after the tree
+     - 109,019
+     - 120,156
+
+The two worst paths after repair end on clock-gate enables. The CHI link's
+gate is clocked about 640 ps before the tracker's registers, and its enable
+took the tracker's wide busy reduction (``u_tracker.txsnp_valid_reg`` to
+``u_cg_chi_link.u_icg/ENA``, -257.2 ps). The enable now takes the tracker's
+flit registers only (commit after 6348d7a). The second is a Yosys gate below
+the AXI master's gate, whose enable comes from ``axi_arready`` through an
+AOI22x1 with 365 ps of slew into 28 fF, which the 100 bounded repair moves
+did not reach (-253.4 ps).
+
+The cell count is the larger problem: the chains' hold padding and the hold
+repair add more than 21,000 cells, and the design ends 20% over the
+specification's 100,000.
+
 What follows
 ------------
 
