@@ -385,6 +385,14 @@ The 16 scan chains each hold flip-flops of one clock domain. At about 12,500
 flip-flops they average about 780 flip-flops, so one load takes about 7.8 us at
 100 MHz. Every clock gate is the kit's ICG, with its SE pin on ``scan_en``.
 
+Chains are stitched by location after global placement, before the clock
+tree exists, and cut into chains of equal length in each domain. Once the
+tree is built, every chain keeps its flip-flops and ports but is linked again
+leaf buffer by leaf buffer. Nearly every shift path then runs between
+flip-flops that share their clock down to the leaf, and meets hold without
+delay cells. A hop longer than 25 um is driven through a buffer beside the
+launching flip-flop, because every QN also drives functional logic.
+
 
 Power and clock gating
 ======================

@@ -303,10 +303,18 @@ foreach {clock clock_arrays} [list clk $arrays reg_clk {}] {
 detailed_placement
 connect_supplies
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# scan chains by leaf
 set reports $build_dir/reports
 file mkdir $reports
+set chain_report [open $reports/scan_chains_cts.txt w]
+reorder_chains 25 $chain_report
+close $chain_report
+detailed_placement
+connect_supplies
+lap "scan chains by leaf"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew -setup > $reports/cts_skew_built.rpt
 report_clock_skew -hold >> $reports/cts_skew_built.rpt
 report_clock_spread stdout

@@ -74,6 +74,88 @@ set pin_length 0.192
 set scan_chains 16
 set scan_stitched 1
 
+# clock gates between a clock net and its root, the root's side first
+proc gate_path {net} {
+  set start [$net getName]
+  set gates {}
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net $start has no driver"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gates [linsert $gates 0 [$driver getName]]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $gates
+}
+
+# position along a Hilbert curve over the die, in 0.5 um steps
+proc hilbert {x y} {
+  set side 1024
+  set step [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+  set x [expr {min($side - 1, $x / $step)}]
+  set y [expr {min($side - 1, $y / $step)}]
+  set index 0
+  for {set half [expr {$side / 2}]} {$half > 0} {set half [expr {$half / 2}]} {
+    set right [expr {($x & $half) > 0}]
+    set up [expr {($y & $half) > 0}]
+    incr index [expr {$half * $half * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Each item is {inst x y branch}, where branch names the clock tree's nodes
+# from the root down. Items on a common branch stay together, and the groups
+# at every level, like the items at the last, follow a Hilbert curve by their
+# centres. The result lists the instances.
+proc tree_order {items {depth 0}} {
+  set groups {}
+  foreach item $items {
+    dict lappend groups [lindex $item 3 $depth] $item
+  }
+  if {[dict size $groups] == 1 && [dict keys $groups] eq {{}}} {
+    set ranked [lmap item $items {list [lindex $item 0] [hilbert [lindex $item 1] [lindex $item 2]]}]
+    return [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $members {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set size [llength $members]
+    lappend ranked [list $key [hilbert [expr {$sum_x / $size}] [expr {$sum_y / $size}]]]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 $ranked] {
+    set key [lindex $entry 0]
+    if {$key eq ""} {
+      lappend order {*}[tree_order [lmap item [dict get $groups $key] {lreplace $item 3 3 {}}] 0]
+    } else {
+      lappend order {*}[tree_order [dict get $groups $key] [expr {$depth + 1}]]
+    }
+  }
+  return $order
+}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
