@@ -187,7 +187,9 @@ leaves no spare cycle, so cycles 1 to 5 must close as tabled.
 
 Hit beats have fixed slots on the macros and first claim on TXDAT. Fills, write
 data and victim reads use the macro cycles that hits leave free, and fill data
-waits in its buffer for TXDAT.
+waits in its buffer for TXDAT. A beat of CompData from a fill buffer is
+registered once on its way to the TXDAT output register, so it leaves a cycle
+after its send starts.
 
 Ordering rules
 --------------

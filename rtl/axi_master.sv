@@ -186,6 +186,8 @@ module axi_master
   logic                        w_slot_free;
   logic                        w_load;
   logic                        w_done;
+  logic [QUEUE_INDEX_W-1:0]    write_head_next;
+  logic [1:0]                  write_head_buffer;
 
   assign write_push = aw_valid && aw_ready;
   // both counts are formed ahead of write_pop, which waits for axi_wready
@@ -213,8 +215,23 @@ module axi_master
     end
   end
 
+  // the head's buffer is kept in a register of its own, so that the read select of the
+  // writeback buffers starts at a flip-flop. A push into the slot that becomes the head is
+  // taken from aw_buffer, and both next heads are formed before write_pop, which waits for
+  // axi_wready.
+  logic [1:0] head_buffer_kept;
+  logic [1:0] head_buffer_popped;
+
+  assign write_head_next = write_head + 1'b1;
+  assign head_buffer_kept = (write_push && write_tail == write_head) ? aw_buffer : write_queue[write_head];
+  assign head_buffer_popped = (write_push && write_tail == write_head_next) ? aw_buffer : write_queue[write_head_next];
+
+  always_ff @(posedge clk) begin
+    write_head_buffer <= write_pop ? head_buffer_popped : head_buffer_kept;
+  end
+
   // write data, beat 0 then beat 1 of the head buffer
-  assign wb_read_index = write_queue[write_head];
+  assign wb_read_index = write_head_buffer;
   assign wb_read_beat = write_beat;
   assign w_slot_free = !axi_wvalid || axi_wready;
   assign w_load = write_waiting && w_slot_free;
@@ -311,25 +328,42 @@ module axi_master
 
   // bursts and writes that memory still owes a response
   // The count holds the unit's gate open for R and B beats, whose pins arrive too late for the gate.
+  // The handshakes are registered before they are counted, because the pins also arrive too late
+  // for the adders, and an address taken in this cycle sets responses_due directly. While a
+  // registered last beat waits to be counted, the count is one too high, so the gate stays open
+  // a cycle longer.
   localparam int OPEN_W = $clog2(TRACKER_ENTRIES + 1);
 
+  logic              ar_taken;
+  logic              r_last_taken;
+  logic              aw_taken;
+  logic              b_taken;
   logic [OPEN_W-1:0] reads_open;
   logic [OPEN_W-1:0] reads_open_next;
   logic [OPEN_W-1:0] writes_open;
   logic [OPEN_W-1:0] writes_open_next;
 
-  assign reads_open_next = reads_open + OPEN_W'(axi_arvalid && axi_arready) - OPEN_W'(axi_rvalid && axi_rready && axi_rlast);
-  assign writes_open_next = writes_open + OPEN_W'(axi_awvalid && axi_awready) - OPEN_W'(axi_bvalid && axi_bready);
+  assign reads_open_next = reads_open + OPEN_W'(ar_taken) - OPEN_W'(r_last_taken);
+  assign writes_open_next = writes_open + OPEN_W'(aw_taken) - OPEN_W'(b_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ar_taken <= 1'b0;
+      r_last_taken <= 1'b0;
+      aw_taken <= 1'b0;
+      b_taken <= 1'b0;
       reads_open <= '0;
       writes_open <= '0;
       responses_due <= 1'b0;
     end else begin
+      ar_taken <= axi_arvalid && axi_arready;
+      r_last_taken <= axi_rvalid && axi_rready && axi_rlast;
+      aw_taken <= axi_awvalid && axi_awready;
+      b_taken <= axi_bvalid && axi_bready;
       reads_open <= reads_open_next;
       writes_open <= writes_open_next;
-      responses_due <= reads_open_next != '0 || writes_open_next != '0;
+      responses_due <= reads_open_next != '0 || writes_open_next != '0 ||
+                       (axi_arvalid && axi_arready) || (axi_awvalid && axi_awready);
     end
   end
 

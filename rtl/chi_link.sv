@@ -3,6 +3,7 @@ module chi_link
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [CLUSTERS-1:0][6:0] cluster_id,
 
   // pins
   input  logic                  chi_rxreq_flitpend,
@@ -30,18 +31,21 @@ module chi_link
   output logic [DAT_FLIT_W-1:0] chi_txdat_flit,
   input  logic                  chi_txdat_lcrdv,
 
-  // request queue head
+  // request queue head, with its opcode decoded
   output logic                  req_valid,
   output chi_req_t              req_head,
+  output logic                  req_known,
+  output logic                  req_read,
   input  logic                  req_pop,
 
   // inbound responses, taken every cycle
   output logic                  rsp_valid,
   output chi_rsp_t              rsp,
 
-  // inbound data beats, staged until popped
+  // inbound data beats, staged until popped, with the sender's cluster
   output logic                  dat_valid,
   output chi_dat_t              dat,
+  output logic [1:0]            dat_cluster,
   input  logic                  dat_pop,
 
   // outbound responses and snoops
@@ -146,12 +150,28 @@ module chi_link
     end
   end
 
+  // the issue decision reads the head's opcode early in its cycle, so the opcode is decoded as
+  // the head is loaded
+  chi_req_t head_next;
+
+  assign head_next = ring_empty ? rxreq_flit : request_queue_ring[ring_read];
+
   always_ff @(posedge clk) begin
     if (chi_rxreq_flitv) begin
       request_queue_ring[ring_write] <= rxreq_flit;
     end
     if (head_free) begin
-      request_queue_head <= ring_empty ? rxreq_flit : request_queue_ring[ring_read];
+      request_queue_head <= head_next;
+      req_read <= head_next.opcode == REQ_READ_SHARED || head_next.opcode == REQ_READ_UNIQUE;
+      case (head_next.opcode)
+        REQ_READ_SHARED,
+        REQ_READ_UNIQUE,
+        REQ_CLEAN_UNIQUE,
+        REQ_EVICT,
+        REQ_WRITE_EVICT_FULL,
+        REQ_WRITE_BACK_FULL: req_known <= 1'b1;
+        default: req_known <= 1'b0;
+      endcase
     end
   end
 
@@ -234,11 +254,59 @@ module chi_link
                           ? rxdat_flit[DATA_HEADER_W-1:0]
                           : data_fifo[data_read_next][DATA_HEADER_W-1:0];
 
-  always_ff @(posedge clk) begin
-    data_header <= data_header_next;
+  // cluster of the head's sender, lowest match wins, none is cluster 0
+  chi_dat_t   header_next;
+  logic [1:0] cluster_next;
+
+  assign header_next = {256'b0, data_header_next};
+
+  always_comb begin
+    cluster_next = 2'd0;
+    for (int i = CLUSTERS - 1; i >= 0; i--) begin
+      if (cluster_id[i] == header_next.srcid) begin
+        cluster_next = 2'(i);
+      end
+    end
   end
 
-  assign dat = {data_fifo[data_read_index].data, data_header};
+  always_ff @(posedge clk) begin
+    data_header <= data_header_next;
+    dat_cluster <= cluster_next;
+  end
+
+  // head data, read through a one-hot select
+  // The select is kept in four copies, each driving a quarter of the beat, so that the read
+  // index does not fan out to every bit of the fifo through one buffer tree.
+  localparam int DATA_COPIES = 4;
+  localparam int DATA_SLICE = 256 / DATA_COPIES;
+
+  logic [DATA_COPIES-1:0][RXDAT_CREDITS-1:0] data_read_select;
+  logic [255:0]                              data_head;
+
+  for (genvar copy = 0; copy < DATA_COPIES; copy++) begin : data_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_read_select[copy] <= RXDAT_CREDITS'(1);
+      end else if (dat_pop) begin
+        data_read_select[copy] <= {data_read_select[copy][RXDAT_CREDITS-2:0], data_read_select[copy][RXDAT_CREDITS-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    data_head = '0;
+    for (int copy = 0; copy < DATA_COPIES; copy++) begin
+      for (int k = 0; k < RXDAT_CREDITS; k++) begin
+        if (data_read_select[copy][k]) begin
+          data_head[copy * DATA_SLICE +: DATA_SLICE] = data_head[copy * DATA_SLICE +: DATA_SLICE] |
+                                                       data_fifo[k].data[copy * DATA_SLICE +: DATA_SLICE];
+        end
+      end
+    end
+  end
+
+  assign dat = {data_head, data_header};
 
   // inbound credit grants, one per cycle
   logic [3:0] rxreq_owed;

@@ -7,6 +7,8 @@ module req_pipe
   // request queue head
   input  logic                       req_valid,
   input  chi_req_t                   req_head,
+  input  logic                       req_known,
+  input  logic                       req_read,
   output logic                       req_pop,
 
   // replays and issue conditions from the tracker
@@ -77,12 +79,20 @@ module req_pipe
   logic [63:0]       tag_wdata;
   logic [3:0][63:0]  tag_rdata;
 
+  // a local copy of the reset, one cycle behind, so that the pseudo-lru bits are reset from a
+  // register beside them rather than from the reset synchronizer
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // initial sweep of the tag rows
   logic       init_active;
   logic [6:0] init_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       init_active <= 1'b1;
       init_row <= '0;
     end else if (init_active) begin
@@ -96,8 +106,6 @@ module req_pipe
   // issue rule: never one or three cycles after an issue
   logic [2:0] issue_history;
   logic       issue_blocked;
-  logic       head_known;
-  logic       head_read;
   logic       replay_read;
   logic       head_ok;
   logic       replay_ok;
@@ -108,28 +116,14 @@ module req_pipe
 
   assign issue_blocked = issue_history[0] || issue_history[2] || init_active || !filter_ready;
 
-  always_comb begin
-    head_known = 1'b0;
-    case (req_head.opcode)
-      REQ_READ_SHARED,
-      REQ_READ_UNIQUE,
-      REQ_CLEAN_UNIQUE,
-      REQ_EVICT,
-      REQ_WRITE_EVICT_FULL,
-      REQ_WRITE_BACK_FULL: head_known = 1'b1;
-      default: head_known = 1'b0;
-    endcase
-  end
-
-  assign head_read = req_head.opcode == REQ_READ_SHARED || req_head.opcode == REQ_READ_UNIQUE;
   assign replay_read = replay_req.opcode == REQ_READ_SHARED || replay_req.opcode == REQ_READ_UNIQUE;
-  assign head_ok = req_valid && head_known && entries_ok_new && (credits_ok || !head_read);
+  assign head_ok = req_valid && req_known && entries_ok_new && (credits_ok || !req_read);
   assign replay_ok = replay_kind != REPLAY_LOOKUP || (entries_ok_replay && (credits_ok || !replay_read));
 
   // replays go first; unknown opcodes leave the queue without an entry
   assign issue_valid = !issue_blocked && (replay_valid ? replay_ok : head_ok);
   assign issue_replay = replay_valid;
-  assign head_drop = req_valid && !head_known && !replay_valid;
+  assign head_drop = req_valid && !req_known && !replay_valid;
   assign req_pop = (issue_valid && !replay_valid) || head_drop;
   assign issue_req = replay_valid ? replay_req : req_head;
   assign issue_key = '{ns: issue_req.ns, addr: issue_req.addr};
@@ -137,7 +131,7 @@ module req_pipe
   assign issue_install = issue_valid && replay_valid && replay_kind == REPLAY_INSTALL;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       issue_history <= '0;
     end else begin
       issue_history <= {issue_history[1:0], issue_valid};
@@ -153,7 +147,7 @@ module req_pipe
   logic [1:0] s1_cluster;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s1_valid <= 1'b0;
       s1_install <= 1'b0;
     end else begin
@@ -167,14 +161,14 @@ module req_pipe
   logic [7:0]          s1_part_mask;
   logic [SLC_SETS-1:0] s1_set_select;
 
+  // loaded every cycle, because the late issue decision would otherwise enable every bit, and
+  // nothing reads them unless s1_valid or s1_install is set
   always_ff @(posedge clk) begin
-    if (issue_lookup || issue_install) begin
-      s1_req <= issue_req;
-      s1_part_mask <= part_mask[issue_req.part_id];
-      s1_set_select <= SLC_SETS'(1) << issue_req.addr[12:6];
-      s1_install_way <= replay_way;
-      s1_install_dirty <= replay_dirty;
-    end
+    s1_req <= issue_req;
+    s1_part_mask <= part_mask[issue_req.part_id];
+    s1_set_select <= SLC_SETS'(1) << issue_req.addr[12:6];
+    s1_install_way <= replay_way;
+    s1_install_dirty <= replay_dirty;
   end
 
   assign s1_live = s1_valid && !issue_chained;
@@ -265,8 +259,9 @@ module req_pipe
   end
 
   // each tree bit points to the less recent half, and a half with no allowed way is skipped
+  logic [3:0] quarter_ok;
+
   always_comb begin
-    logic [3:0] quarter_ok;
     logic [1:0] pair;
     quarter_ok[0] = |s1_allowed[1:0];
     quarter_ok[1] = |s1_allowed[3:2];
@@ -276,6 +271,24 @@ module req_pipe
     s1_tree_way[1] = quarter_ok[{s1_tree_way[2], 1'b1}] && (s1_plru[1 + s1_tree_way[2]] || !quarter_ok[{s1_tree_way[2], 1'b0}]);
     pair = s1_tree_way[2:1];
     s1_tree_way[0] = s1_allowed[{pair, 1'b1}] && (s1_plru[3 + pair] || !s1_allowed[{pair, 1'b0}]);
+  end
+
+  // victim entry, picked down the tree with every pair and half chosen at once, so that the
+  // select does not wait for the whole victim way. Only the tree's pick is kept. When an allowed
+  // way is invalid it becomes the victim instead, and an invalid victim's key and dirty bit are
+  // never read.
+  tag_entry_t [3:0] pair_entry;
+  tag_entry_t [1:0] half_entry;
+  tag_entry_t       s1_tree_entry;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_entry[p] = (s1_allowed[2*p+1] && (s1_plru[3+p] || !s1_allowed[2*p])) ? s1_ways[2*p+1] : s1_ways[2*p];
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_entry[h] = (quarter_ok[2*h+1] && (s1_plru[1+h] || !quarter_ok[2*h])) ? pair_entry[2*h+1] : pair_entry[2*h];
+    end
+    s1_tree_entry = s1_tree_way[2] ? half_entry[1] : half_entry[0];
   end
 
   assign s1_victim_way = (|s1_empty) ? s1_empty_way : s1_tree_way;
@@ -293,7 +306,7 @@ module req_pipe
   tag_entry_t look_victim_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       look_valid <= 1'b0;
       look_install <= 1'b0;
     end else begin
@@ -313,8 +326,8 @@ module req_pipe
       look_hit_dirty <= s1_ways[s1_hit_way].dirty;
       look_victim_ok <= s1_victim_ok;
       slc_victim_way <= s1_victim_way;
-      look_victim_valid <= s1_valid_ways[s1_victim_way];
-      look_victim_entry <= s1_ways[s1_victim_way];
+      look_victim_valid <= !(|s1_empty);
+      look_victim_entry <= s1_tree_entry;
       look_touch_way <= s1_touch_way;
       look_row <= s1_rows[s1_touch_way[2:1]];
     end
@@ -391,7 +404,7 @@ module req_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       write_valid <= 1'b0;
     end else begin
       write_valid <= (look_valid || look_install) && look_tag_write;
@@ -413,7 +426,7 @@ module req_pipe
   assign look_plru_touch = look_valid && ((slc_hit && look_rs) || (!slc_hit && look_victim_ok && (look_rs || look_wbf || look_wef)));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       plru <= '0;
     end else if (look_plru_touch) begin
       plru[look_key.addr[12:6]][0] <= !look_touch_way[2];

@@ -186,11 +186,14 @@ module slc_slice
   // request queue and inbound channels
   logic     req_valid;
   chi_req_t req_head;
+  logic     req_known;
+  logic     req_read;
   logic     req_pop;
   logic     rsp_valid;
   chi_rsp_t rsp;
   logic     dat_valid;
   chi_dat_t dat;
+  logic [1:0] dat_cluster;
   logic     dat_pop;
 
   // outbound channels
@@ -425,6 +428,7 @@ module slc_slice
   chi_link u_chi_link (
     .clk                (clk_chi_link),
     .rst_n              (rst_n_sync),
+    .cluster_id         (cluster_id),
     .chi_rxreq_flitpend (chi_rxreq_flitpend),
     .chi_rxreq_flitv    (chi_rxreq_flitv),
     .chi_rxreq_flit     (chi_rxreq_flit),
@@ -451,11 +455,14 @@ module slc_slice
     .chi_txdat_lcrdv    (credit_to_link[0]),
     .req_valid          (req_valid),
     .req_head           (req_head),
+    .req_known          (req_known),
+    .req_read           (req_read),
     .req_pop            (req_pop),
     .rsp_valid          (rsp_valid),
     .rsp                (rsp),
     .dat_valid          (dat_valid),
     .dat                (dat),
+    .dat_cluster        (dat_cluster),
     .dat_pop            (dat_pop),
     .txrsp_valid        (txrsp_valid),
     .txrsp              (txrsp),
@@ -474,6 +481,8 @@ module slc_slice
     .rst_n             (rst_n_sync),
     .req_valid         (req_valid),
     .req_head          (req_head),
+    .req_known         (req_known),
+    .req_read          (req_read),
     .req_pop           (req_pop),
     .replay_valid      (replay_valid),
     .replay_kind       (replay_kind),
@@ -575,6 +584,7 @@ module slc_slice
     .rsp                (rsp),
     .dat_valid          (dat_valid),
     .dat                (dat),
+    .dat_cluster        (dat_cluster),
     .dat_pop            (dat_pop),
     .txrsp_valid        (txrsp_valid),
     .txrsp              (txrsp),

@@ -43,12 +43,19 @@ module snoop_filter
   logic [255:0] filter_wdata;
   logic [255:0] filter_rdata;
 
+  // a local copy of the reset, one cycle behind, as in the request pipeline
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // initial sweep of the filter rows
   logic       init_active;
   logic [7:0] init_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       init_active <= 1'b1;
       init_row <= '0;
     end else if (init_active) begin
@@ -78,10 +85,9 @@ module snoop_filter
   logic [7:0] write_set;
   logic [255:0] write_row;
 
+  // loaded every cycle and read only under s1_live, which keeps the issue decision off its enables
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      s1_key <= issue_key;
-    end
+    s1_key <= issue_key;
   end
 
   assign s1_set = s1_key.addr[13:6];
@@ -120,7 +126,7 @@ module snoop_filter
   line_key_t    look_key;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       sf_victim_valid <= 1'b0;
     end else begin
       sf_victim_valid <= s1_allocating && !(|s1_empty);
@@ -194,7 +200,7 @@ module snoop_filter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       write_valid <= 1'b0;
       round_robin <= '0;
     end else begin

@@ -44,6 +44,7 @@ module tracker
   input  chi_rsp_t                  rsp,
   input  logic                      dat_valid,
   input  chi_dat_t                  dat,
+  input  logic [1:0]                dat_cluster,
   output logic                      dat_pop,
   output logic                      txrsp_valid,
   output chi_rsp_t                  txrsp,
@@ -350,7 +351,6 @@ module tracker
   logic [6:0]     look_set;
   logic           s3_hold;
   logic [EB-1:0]  s3_entry;
-  line_key_t      s3_key;
   logic [2:0]     install_stage;
   logic [EB-1:0]  install_entry [3];
 
@@ -430,10 +430,24 @@ module tracker
   assign replay_key = '{ns: replay_req.ns, addr: replay_req.addr};
   assign active = valid & ~waiting_now & ~replay_ready;
 
+  // a filter victim is compared with the entries as it is created, and the result is used a
+  // cycle later. Of the entries whose line changes at that edge, a request issued then waits for
+  // the victim through issue_vector, and a dirty slc victim created then is compared here.
+  logic [N-1:0] match_filter_later;
+  logic         slc_victim_same_line;
+
+  assign slc_victim_same_line = slc_victim_create && slc_victim_key == sf_victim_key;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      match_filter_later[i] <= (valid[i] && key[i] == sf_victim_key) || (slc_victim_same_line && s2_slc_victim == EB'(i));
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
       match_head[i] = valid[i] && key[i] == head_key;
-      match_filter_entries[i] = valid[i] && key[i] == s3_key;
+      match_filter_entries[i] = match_filter_later[i];
       match_slc_entries[i] = valid[i] && key[i] == slc_victim_key;
       eviction[i] = kind[i] != KIND_REQUEST;
     end
@@ -448,9 +462,22 @@ module tracker
     end
   end
 
-  // victims of the request issued two cycles earlier are not entries yet
-  assign match_filter_victim = filter_victim_create && sf_victim_key == (issue_replay ? replay_key : head_key);
-  assign match_slc_victim = slc_victim_create && slc_victim_key == (issue_replay ? replay_key : head_key);
+  // victims of the request issued two cycles earlier are not entries yet. Each victim is compared
+  // with the head and with the replay, and the late issue_replay picks a result. The pick is an
+  // and-or rather than a multiplexer, so that synthesis does not share one comparator.
+  logic filter_victim_head;
+  logic filter_victim_replay;
+  logic slc_victim_head;
+  logic slc_victim_replay;
+
+  assign filter_victim_head = sf_victim_key == head_key;
+  assign filter_victim_replay = sf_victim_key == replay_key;
+  assign slc_victim_head = slc_victim_key == head_key;
+  assign slc_victim_replay = slc_victim_key == replay_key;
+  assign match_filter_victim = filter_victim_create &&
+                               ((issue_replay && filter_victim_replay) || (!issue_replay && filter_victim_head));
+  assign match_slc_victim = slc_victim_create &&
+                            ((issue_replay && slc_victim_replay) || (!issue_replay && slc_victim_head));
 
   always_comb begin
     victim_vector = '0;
@@ -465,12 +492,34 @@ module tracker
   // a match on an entry that retires in the same cycle is dropped, to avoid a lost wakeup
   assign chain_vector = (issue_replay ? '0 : match_issue & ~retire) | victim_vector;
 
+  // a dirty slc victim is matched against the entries as it is created, and the waiting entries
+  // on its line take it a cycle later, so that the comparators end at a register. No entry is
+  // released in the cycle of the match, which keeps every entry that was waiting then still
+  // waiting, or ready to replay, when the victim is added. An entry issued in that cycle takes
+  // the victim through issue_vector instead.
+  logic [N-1:0]  slc_match_later;
+  logic          slc_add_pending;
+  logic [EB-1:0] slc_add_entry;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      slc_add_pending <= 1'b0;
+    end else begin
+      slc_add_pending <= slc_victim_create;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slc_match_later <= match_slc_entries;
+    slc_add_entry <= s2_slc_victim;
+  end
+
   // a filter victim waits for the issued entries on its line, and waiting entries for it
   always_comb begin
     for (int i = 0; i < N; i++) begin
       hold_vector[i] = match_filter_entries[i] && active[i] && EB'(i) != s3_entry && !retire[i];
       filter_add[i] = s3_hold && match_filter_entries[i] && (waiting_now[i] || replay_ready[i]);
-      slc_add[i] = slc_victim_create && match_slc_entries[i] && (waiting_now[i] || replay_ready[i]);
+      slc_add[i] = slc_add_pending && slc_match_later[i] && (waiting[i] || replay_ready[i]);
     end
   end
 
@@ -548,7 +597,7 @@ module tracker
     if (look_valid && slc_hit && look_write_hit) begin
       lock_look[slc_hit_way] = 1'b1;
     end
-    if (look_set != (issue_replay ? replay_set : head_set)) begin
+    if ((issue_replay && look_set != replay_set) || (!issue_replay && look_set != head_set)) begin
       lock_look = '0;
     end
     lock_gather = (issue_replay ? lock_replay : lock_head) | lock_look;
@@ -568,7 +617,6 @@ module tracker
 
   always_ff @(posedge clk) begin
     s3_entry <= s2_filter_victim;
-    s3_key <= sf_victim_key;
   end
 
   // replay candidate, registered a cycle ahead
@@ -588,8 +636,8 @@ module tracker
     end
   end
 
-  // an eviction may send a ready entry back to waiting in this cycle, so no replay is offered
-  // for the next one
+  // an eviction may send a ready entry back to waiting in this cycle, or in the next for a dirty
+  // slc victim, so no replay is offered until it has
   assign replay_next = first_index(replay_ready | install_ready);
 
   // replay fields picked through and-or trees
@@ -632,7 +680,7 @@ module tracker
     if (!unit_rst_n) begin
       replay_valid <= 1'b0;
     end else begin
-      replay_valid <= |(replay_ready | install_ready) && !s3_hold && !slc_victim_create;
+      replay_valid <= |(replay_ready | install_ready) && !s3_hold && !slc_victim_create && !slc_add_pending;
     end
   end
 
@@ -662,6 +710,7 @@ module tracker
   logic        hit_beat1;
   logic        send_start;
   logic        send_second;
+  logic        send_third;
   logic        release_credits;
 
   always_ff @(posedge clk) begin
@@ -690,11 +739,11 @@ module tracker
     if (release_credits) begin
       promised_next = promised_next - 5'd2;
     end
-    if (hit_beat0 || hit_beat1 || send_second) begin
+    if (hit_beat0 || hit_beat1 || send_second || send_third) begin
       promised_next = promised_next - 5'd1;
     end
     if (send_start) begin
-      promised_next = promised_next + 5'd1;
+      promised_next = promised_next + 5'd2;
     end
   end
 
@@ -728,6 +777,11 @@ module tracker
   end
 
   // compdata from a fill buffer, in slots that hits leave free
+  // A send reads its beats in the cycle it starts and the next, and each beat leaves a cycle
+  // later through send_data, so that the fill buffer read ends at a register rather than at the
+  // txdat flit. Its beats then fall on the hit beats of lookups in the send's own cycle and the
+  // two before it. A read in the lookup stage blocks the start, because look_fast is too late
+  // for the credit check that follows send_start.
   logic [N-1:0]  send_request;
   logic [N-1:0]  send_ready_entries;
   logic          send_candidate;
@@ -739,7 +793,7 @@ module tracker
   logic          send_slot_free;
   logic          send_credits;
 
-  assign send_slot_free = fast_history == '0;
+  assign send_slot_free = fast_history[1:0] == '0 && !(s2_valid && s2_read);
   // a read that issues beside a starting send needs two more credits, so it waits instead.
   // Holding the send back for four credits would hang it when the crosspoint grants fewer.
   assign send_credits = credits_free >= 5'd2;
@@ -749,8 +803,10 @@ module tracker
     if (!unit_rst_n) begin
       send_candidate <= 1'b0;
       send_second <= 1'b0;
+      send_third <= 1'b0;
     end else begin
       send_second <= send_start;
+      send_third <= send_second;
       if (send_start) begin
         send_candidate <= 1'b0;
       end else if (!send_candidate && !send_second) begin
@@ -762,6 +818,12 @@ module tracker
   // registered like the other picks; an entry is not offered again before its compdata_todo
   // has cleared, because no candidate is loaded in the two cycles of a send
   logic [EB-1:0] send_next;
+  logic [N-1:0]  send_pick;
+  logic [1:0]    send_pick_fill;
+  logic [6:0]    send_pick_srcid;
+  logic [7:0]    send_pick_txnid;
+  logic [2:0]    send_pick_resp;
+  logic          send_beat;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -772,35 +834,83 @@ module tracker
   end
 
   assign send_next = first_index(send_ready_entries);
+  assign send_pick = first_one_hot(send_ready_entries);
+
+  // send fields picked through and-or trees
+  always_comb begin
+    send_pick_fill = '0;
+    send_pick_srcid = '0;
+    send_pick_txnid = '0;
+    send_pick_resp = '0;
+    for (int i = 0; i < N; i++) begin
+      if (send_pick[i]) begin
+        send_pick_fill = send_pick_fill | fill_index[i];
+        send_pick_srcid = send_pick_srcid | srcid[i];
+        send_pick_txnid = send_pick_txnid | txnid[i];
+        send_pick_resp = send_pick_resp | resp[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!send_candidate && !send_second) begin
       send_entry <= send_next;
-      send_fill <= fill_index[send_next];
-      send_srcid <= srcid[send_next];
-      send_txnid <= txnid[send_next];
-      send_resp <= resp[send_next];
+      send_fill <= send_pick_fill;
+      send_srcid <= send_pick_srcid;
+      send_txnid <= send_pick_txnid;
+      send_resp <= send_pick_resp;
     end
   end
 
+  // the beat select is a copy of send_second that drives only the buffer read. It has no reset,
+  // which keeps synthesis from merging it with send_second.
+  always_ff @(posedge clk) begin
+    send_beat <= send_start;
+  end
+
   assign fill_beat_index = send_fill;
-  assign fill_beat_sel = send_second;
+  assign fill_beat_sel = send_beat;
+
+  logic [255:0] send_data;
+
+  always_ff @(posedge clk) begin
+    send_data <= fill_beat_data;
+  end
+
+  // select of the txdat data, a cycle ahead, in four copies that each drive a quarter of the beat
+  localparam int TXDAT_COPIES = 4;
+  localparam int TXDAT_SLICE = 256 / TXDAT_COPIES;
+
+  logic [TXDAT_COPIES-1:0] txdat_hit;
+
+  for (genvar copy = 0; copy < TXDAT_COPIES; copy++) begin : txdat_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!unit_rst_n) begin
+        txdat_hit[copy] <= 1'b0;
+      end else begin
+        txdat_hit[copy] <= fast_history[0] || fast_history[1];
+      end
+    end
+  end
 
   always_comb begin
-    txdat_valid = hit_beat0 || hit_beat1 || send_start || send_second;
+    txdat_valid = hit_beat0 || hit_beat1 || send_second || send_third;
     txdat.opcode = DAT_COMP_DATA;
     txdat.home_nid = node_id;
     txdat.srcid = node_id;
-    if (hit_beat0 || hit_beat1) begin
-      txdat.data = hit_beat_data;
+    for (int copy = 0; copy < TXDAT_COPIES; copy++) begin
+      txdat.data[copy * TXDAT_SLICE +: TXDAT_SLICE] = txdat_hit[copy] ? hit_beat_data[copy * TXDAT_SLICE +: TXDAT_SLICE]
+                                                                      : send_data[copy * TXDAT_SLICE +: TXDAT_SLICE];
+    end
+    if (txdat_hit[0]) begin
       txdat.data_id = hit_beat1 ? 2'd2 : 2'd0;
       txdat.dbid = 8'(hit_entry[hit_beat1 ? 2 : 1]);
       txdat.resp = hit_resp[hit_beat1 ? 2 : 1];
       txdat.txnid = hit_txnid[hit_beat1 ? 2 : 1];
       txdat.tgtid = hit_srcid[hit_beat1 ? 2 : 1];
     end else begin
-      txdat.data = fill_beat_data;
-      txdat.data_id = send_second ? 2'd2 : 2'd0;
+      txdat.data_id = send_third ? 2'd2 : 2'd0;
       txdat.dbid = 8'(send_entry);
       txdat.resp = send_resp;
       txdat.txnid = send_txnid;
@@ -812,18 +922,20 @@ module tracker
   logic [N-1:0]  fill_request;
   logic [N-1:0]  wb_request;
   logic          fill_grant;
-  logic [EB-1:0] fill_grant_entry;
+  logic [N-1:0]  fill_grant_entries;
   logic [1:0]    fill_grant_index;
   logic          wb_grant;
-  logic [EB-1:0] wb_grant_entry;
+  logic [N-1:0]  wb_grant_entries;
   logic [1:0]    wb_grant_index;
   logic          r_pool_take;
 
+  // the requests are formed in this cycle, so each entry's grant is one bit of a one-hot pick
+  // rather than a compare with an encoded index
   assign fill_grant = |fill_request && !(&fill_busy) && !r_pool_take;
-  assign fill_grant_entry = first_index(fill_request);
+  assign fill_grant_entries = (!(&fill_busy) && !r_pool_take) ? first_one_hot(fill_request) : '0;
   assign fill_grant_index = first_free(fill_busy);
   assign wb_grant = |wb_request && !(&wb_busy);
-  assign wb_grant_entry = first_index(wb_request);
+  assign wb_grant_entries = !(&wb_busy) ? first_one_hot(wb_request) : '0;
   assign wb_grant_index = first_free(wb_busy);
 
   // outbound responses and snoops
@@ -857,6 +969,27 @@ module tracker
   assign rsp_pick = first_one_hot(rsp_ready_entries);
   assign snp_load = |snp_ready_entries && (!txsnp_valid || txsnp_ready);
   assign snp_entry = first_index(snp_ready_entries);
+
+  // snoop fields picked through and-or trees
+  logic [N-1:0] snp_pick;
+  logic [3:0]   snp_pick_targets;
+  line_key_t    snp_pick_key;
+  logic [4:0]   snp_pick_opcode;
+
+  assign snp_pick = first_one_hot(snp_ready_entries);
+
+  always_comb begin
+    snp_pick_targets = '0;
+    snp_pick_key = '0;
+    snp_pick_opcode = '0;
+    for (int i = 0; i < N; i++) begin
+      if (snp_pick[i]) begin
+        snp_pick_targets = snp_pick_targets | snp_targets[i];
+        snp_pick_key = snp_pick_key | key[i];
+        snp_pick_opcode = snp_pick_opcode | snp_opcode[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -909,10 +1042,10 @@ module tracker
       txrsp.resp <= (!rsp_write && rsp_clean_unique) ? RESP_UC : RESP_I;
     end
     if (snp_load) begin
-      txsnp.targets <= snp_targets[snp_entry];
-      txsnp.ns <= key[snp_entry].ns;
-      txsnp.addr <= key[snp_entry].addr;
-      txsnp.opcode <= snp_opcode[snp_entry];
+      txsnp.targets <= snp_pick_targets;
+      txsnp.ns <= snp_pick_key.ns;
+      txsnp.addr <= snp_pick_key.addr;
+      txsnp.opcode <= snp_pick_opcode;
       txsnp.txnid <= 8'(snp_entry);
       txsnp.srcid <= node_id;
     end
@@ -1099,6 +1232,36 @@ module tracker
   assign bank_entry = first_index(bank_ready_entries);
   assign bank_accept = bg_valid && bg_ready;
 
+  // bank operation fields picked through and-or trees
+  logic [N-1:0] bank_pick;
+  logic         bank_pick_write;
+  logic         bank_pick_to_fill;
+  logic [2:0]   bank_pick_way;
+  logic [6:0]   bank_pick_set;
+  logic [1:0]   bank_pick_fill;
+  logic [1:0]   bank_pick_wb;
+
+  assign bank_pick = first_one_hot(bank_ready_entries);
+
+  always_comb begin
+    bank_pick_write = 1'b0;
+    bank_pick_to_fill = 1'b0;
+    bank_pick_way = '0;
+    bank_pick_set = '0;
+    bank_pick_fill = '0;
+    bank_pick_wb = '0;
+    for (int i = 0; i < N; i++) begin
+      if (bank_pick[i]) begin
+        bank_pick_write = bank_pick_write | fill_write_todo[i];
+        bank_pick_to_fill = bank_pick_to_fill | fill_write_todo[i] | readout_to_fill[i];
+        bank_pick_way = bank_pick_way | way[i];
+        bank_pick_set = bank_pick_set | key[i].addr[12:6];
+        bank_pick_fill = bank_pick_fill | fill_index[i];
+        bank_pick_wb = bank_pick_wb | wb_index[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       bg_valid <= 1'b0;
@@ -1116,11 +1279,11 @@ module tracker
   always_ff @(posedge clk) begin
     if (bank_load) begin
       bg_entry <= bank_entry;
-      bg_write <= fill_write_todo[bank_entry];
-      bg_way <= way[bank_entry];
-      bg_set <= key[bank_entry].addr[12:6];
-      bg_to_fill <= fill_write_todo[bank_entry] || readout_to_fill[bank_entry];
-      bg_buffer <= (fill_write_todo[bank_entry] || readout_to_fill[bank_entry]) ? fill_index[bank_entry] : wb_index[bank_entry];
+      bg_write <= bank_pick_write;
+      bg_way <= bank_pick_way;
+      bg_set <= bank_pick_set;
+      bg_to_fill <= bank_pick_to_fill;
+      bg_buffer <= bank_pick_to_fill ? bank_pick_fill : bank_pick_wb;
     end
     if (bank_accept && !bg_write) begin
       read_to_fill <= bg_to_fill;
@@ -1138,25 +1301,17 @@ module tracker
   logic          dat_take;
   logic [EB-1:0] dat_entry;
   logic          dat_in_range;
-  logic          dat_entry_ok;
   logic          dat_beat;
   logic          dat_dirty;
-  logic          dat_snoop;
-  logic          dat_write;
-  logic [1:0]    dat_cluster;
   logic          dat_to_fill;
   logic          dat_to_wb;
 
   assign dat_entry = dat.txnid[EB-1:0];
   assign dat_in_range = dat.txnid < 8'(N);
-  assign dat_entry_ok = dat_in_range && valid[dat_entry];
   assign dat_take = dat_valid && !(bg_read_valid && read_to_fill);
   assign dat_pop = dat_take;
   assign dat_beat = dat.data_id[1];
   assign dat_dirty = dat.resp[2];
-  assign dat_snoop = dat_take && dat_entry_ok && dat.opcode == DAT_SNP_RESP_DATA;
-  assign dat_write = dat_take && dat_entry_ok && dat.opcode == DAT_COPY_BACK_WR_DATA && write_wait[dat_entry];
-  assign dat_cluster = cluster_of(dat.srcid, cluster_id);
 
   // destinations by entry, formed from registers alone so that the head's entry
   // number selects one bit of each
@@ -1184,6 +1339,24 @@ module tracker
     if (dat_take && dat_in_range && dat.opcode == DAT_COPY_BACK_WR_DATA) begin
       dat_to_fill = write_fill_ready[dat_entry] && dat.resp != RESP_I;
       dat_to_wb = write_wb_ready[dat_entry] && dat_dirty;
+    end
+  end
+
+  // the same decisions entry by entry, so that an entry's update selects none of the others' state
+  logic [N-1:0] dat_here;
+  logic [N-1:0] dat_snoop_entry;
+  logic [N-1:0] dat_write_entry;
+  logic [N-1:0] dat_fill_entry;
+  logic [N-1:0] dat_wb_entry;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      dat_here[i] = dat_take && dat.txnid == 8'(i);
+      dat_snoop_entry[i] = dat_here[i] && valid[i] && dat.opcode == DAT_SNP_RESP_DATA;
+      dat_write_entry[i] = dat_here[i] && valid[i] && dat.opcode == DAT_COPY_BACK_WR_DATA && write_wait[i];
+      dat_fill_entry[i] = (dat_snoop_entry[i] && snoop_fill_ready[i]) ||
+                          (dat_write_entry[i] && write_fill_ready[i] && dat.resp != RESP_I);
+      dat_wb_entry[i] = ((dat_snoop_entry[i] && snoop_wb_ready[i]) || (dat_write_entry[i] && write_wb_ready[i])) && dat_dirty;
     end
   end
 
@@ -1277,7 +1450,7 @@ module tracker
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      released[i] = waiting[i] && wait_vector[i] == '0;
+      released[i] = waiting[i] && wait_vector[i] == '0 && !slc_victim_create;
     end
   end
 
@@ -1295,7 +1468,7 @@ module tracker
         wait_next[i] = wait_vector[i] & ~retire;
       end
       for (int j = 0; j < N; j++) begin
-        if ((filter_add[i] && s3_entry == EB'(j)) || (slc_add[i] && s2_slc_victim == EB'(j))) begin
+        if ((filter_add[i] && s3_entry == EB'(j)) || (slc_add[i] && slc_add_entry == EB'(j))) begin
           wait_next[i][j] = 1'b1;
         end
       end
@@ -1591,12 +1764,12 @@ module tracker
         end
 
         // buffer grants
-        if (fill_grant && fill_grant_entry == EB'(i)) begin
+        if (fill_grant_entries[i]) begin
           has_fill[i] <= 1'b1;
           fill_index[i] <= fill_grant_index;
           fill_beats[i] <= '0;
         end
-        if (wb_grant && wb_grant_entry == EB'(i)) begin
+        if (wb_grant_entries[i]) begin
           has_wb[i] <= 1'b1;
           wb_index[i] <= wb_grant_index;
           wb_beats[i] <= '0;
@@ -1643,7 +1816,8 @@ module tracker
             readout_busy[i] <= 1'b1;
           end
         end
-        if (bank_accept && bg_write && bg_entry == EB'(i)) begin
+        // taken from write_second, because bg_ready waits for the lookup's hit read
+        if (write_second && bg_entry == EB'(i)) begin
           fill_write_busy[i] <= 1'b0;
           lock[i] <= install_todo[i];
         end
@@ -1671,17 +1845,15 @@ module tracker
         end
 
         // inbound data
-        if ((dat_snoop || dat_write) && dat_entry == EB'(i)) begin
-          if (dat_to_fill) begin
-            fill_beats[i][dat_beat] <= 1'b1;
-          end
-          if (dat_to_wb) begin
-            wb_beats[i][dat_beat] <= 1'b1;
-            aw_todo[i] <= 1'b1;
-          end
+        if (dat_fill_entry[i]) begin
+          fill_beats[i][dat_beat] <= 1'b1;
         end
-        if (dat_snoop && dat_entry == EB'(i)) begin
-          if (dat_to_fill) begin
+        if (dat_wb_entry[i]) begin
+          wb_beats[i][dat_beat] <= 1'b1;
+          aw_todo[i] <= 1'b1;
+        end
+        if (dat_snoop_entry[i]) begin
+          if (dat_fill_entry[i]) begin
             snp_data_kept[i] <= 1'b1;
             if (opcode[i] == REQ_READ_UNIQUE && dat_dirty) begin
               resp[i] <= RESP_UD_PD;
@@ -1705,7 +1877,7 @@ module tracker
             snp_seen[i][dat_cluster] <= 1'b1;
           end
         end
-        if (dat_write && dat_entry == EB'(i)) begin
+        if (dat_write_entry[i]) begin
           if (write_seen[i]) begin
             write_seen[i] <= 1'b0;
             write_wait[i] <= 1'b0;
@@ -1805,10 +1977,10 @@ module tracker
 
   assign buffers_busy = |fill_busy || |wb_busy;
   // flits for the link in this cycle, from registers only
-  assign link_due = txrsp_valid || txsnp_valid || |fast_history || send_candidate || send_second;
+  assign link_due = txrsp_valid || txsnp_valid || |fast_history || send_candidate || send_second || send_third;
 
-  assign busy = |valid || |compack_in || |snpresp_in || |reserved || s1_valid || s2_valid || s3_hold || replay_valid || |issue_history ||
+  assign busy = |valid || |compack_in || |snpresp_in || |reserved || s1_valid || s2_valid || s3_hold || slc_add_pending || replay_valid || |issue_history ||
                 txrsp_valid || txsnp_valid || ar_valid || aw_valid || bg_valid || write_second ||
-                send_candidate || send_second || |fast_history || promised != '0 || |events || entries_active;
+                send_candidate || send_second || send_third || |fast_history || promised != '0 || |events || entries_active;
 
 endmodule
