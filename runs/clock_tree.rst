@@ -140,6 +140,17 @@ the AXI master's gate, whose enable comes from ``axi_arready`` through an
 AOI22x1 with 365 ps of slew into 28 fF, which the 100 bounded repair moves
 did not reach (-253.4 ps).
 
+Global route of that database also ended without overflow, after 22 extra
+iterations (1,490 s, 27.8% usage), and again through detours::
+
+    ss  setup wns    -794.6 ps  tns    -607338.5 ps  hold wns   -743.4 ps  tns  -458205.5 ps
+    ff  setup wns    -202.2 ps  tns     -19695.1 ps  hold wns   -700.9 ps  tns  -596869.1 ps
+
+The stage then padded 2,203 SI pins with 21,113 BUFx2 on those parasitics,
+and stopped on an estimator error before it wrote a database::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
 The cell count is the larger problem: the chains' hold padding and the hold
 repair add more than 21,000 cells, and the design ends 20% over the
 specification's 100,000.
