@@ -100,4 +100,15 @@ ideal clocks before the tree, and hold at FF after it.
      - 41,844 (with macros, after the tree)
      - `clock_tree <clock_tree.rst>`_
 
+   * - Clock tree and global route
+     - 6348d7a RTL, flow of 9c81b4d
+     - global route (0 overflow, clock nets detoured; stopped before writing)
+     - -794.6
+     - -607
+     - -743.4 at SS before repair
+     - 0
+     - not routed
+     - not recorded
+     - `clock_tree <clock_tree.rst>`_
+
 The placed layout of run 5 is in placed.png.
