@@ -132,3 +132,19 @@ Separate placements of the same logic on other branches moved the worst path
 by about 100 ps, so the margin of run 5 is small. These runs time ideal
 clocks. The gate enables were also timed with each gate's clock 600 ps ahead
 of the registers, as the tree puts it, and had positive slack at SS.
+
+Run 6: stitched chains and registered fill-buffer CompData
+----------------------------------------------------------
+
+Run 6 (commit e94895d, 8 threads) is the first placement with the chains
+stitched ahead of repair. Its RTL registers fill-buffer CompData before
+TXDAT, compares new victims with the tracker entries when they are created,
+and opens the CHI link's gate from the tracker's flit registers. From
+``reports/placed_timing.rpt``::
+
+    ss setup: wns -44.6 ps, tns -414 ps, target wns -53 ps, met
+
+The worst paths run from ``u_req_pipe.s1_part_mask[2]_reg`` into the
+victim-entry registers (-44.6 ps), a partition mask through the way choice.
+The cycle-1 path meets with 6.2 ps and the cycle-5 path with 578.1 ps.
+Synthesis gave 78,781 standard cells and placement 51% utilization.

@@ -111,4 +111,15 @@ ideal clocks before the tree, and hold at FF after it.
      - not recorded
      - `clock_tree <clock_tree.rst>`_
 
-The placed layout of run 5 is in placed.png.
+   * - Placement 6, stitched
+     - e94895d
+     - detailed placement
+     - -44.6
+     - -0.4
+     - not run
+     - not routed
+     - not routed
+     - 40,204 (with macros)
+     - `placed_timing <placed_timing.rst>`_
+
+The placed layout of run 6 is in placed.png.
