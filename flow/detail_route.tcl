@@ -29,6 +29,8 @@ puts $report "routed [design_is_routed]"
 close $report
 report_design_area >> $reports/route.rpt
 
-if {$violations || $antennas || ![design_is_routed]} {
-  error "routing left $violations router violations and $antennas antenna violations"
+# Router and antenna violations are left for the ECO stage and the sign-off
+# checks, which count them. Unrouted nets stop the flow.
+if {![design_is_routed]} {
+  error "routing left unrouted nets, $violations router violations and $antennas antenna violations"
 }

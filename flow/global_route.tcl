@@ -54,10 +54,26 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
 }
 report_checks -path_delay min -scenes ss -format full_clock_expanded -fields {cap slew}
-global_route -start_incremental
+# The padding is written straight into the database, so its nets are routed
+# before repair_timing times them. Repair inside an incremental route stops on
+# EST-0104 (inconsistent parasitics state), so each incremental route only
+# wraps the legalization, as in the stock flow.
 pad_shift_hold 5 global_route
-repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_padding.rpt
+estimate_parasitics -global_routing
+lap "shift hold"
+# After a route read back from the database, repair on its parasitics has also
+# stopped on EST-0104. Hold is then repaired on placement parasitics, and the
+# ECO stage mends what extraction shows.
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  puts "hold repair on route parasitics stopped: $message"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 5
+}
 lap "hold repair"
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 connect_supplies

@@ -3,16 +3,18 @@
 # flops hang on different branches of the tree most of them miss hold at some
 # corner. repair_timing times the whole design after every buffer it adds, far
 # too slowly for thousands of such endpoints. Each failing SI therefore gets a
-# chain of BUFx2 in one go, counted at the smaller delay of a stage (8 ps at FF,
-# 16 at SS), and repair_timing mends the rest. Extra delay on a shift path costs
-# nothing, since SI has a whole period. The stage's name keeps the buffers'
-# names apart from an earlier stage's.
+# chain of the kit's HB4xp67 hold buffer in one go, counted at the smaller
+# delay of a stage (30 ps at FF, 60 at SS, where BUFx2 gives 13 and 25), and
+# repair_timing mends the rest. Extra delay on a shift path costs nothing,
+# since SI has a whole period. The stage's name keeps the buffers' names apart
+# from an earlier stage's. The platform bars every xp cell from synthesis and
+# repair, so the buffer is placed here by name.
 proc pad_shift_hold {margin stage} {
   global corners
-  set stage_delay(ff) 8.0
-  set stage_delay(ss) 16.0
+  set stage_delay(ff) 30.0
+  set stage_delay(ss) 60.0
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 
   set padding {}
   foreach corner $corners {
@@ -54,7 +56,7 @@ proc pad_shift_hold {margin stage} {
     }
     $iterm connect $net
   }
-  puts "shift hold: [dict size $padding] SI pins padded with $added BUFx2"
+  puts "shift hold: [dict size $padding] SI pins padded with $added HB4xp67"
   if {[llength $missed]} {
     puts "shift hold: [llength $missed] SI pins not found in the database, first [lindex $missed 0]"
   }
