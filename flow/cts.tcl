@@ -327,6 +327,11 @@ read_constraints $func_sdc
 lap "constraints after the tree"
 
 # repair at both corners
+# Slew on the gates' enable nets adds to the gates' setup time, so the electrical
+# repair runs first.
+estimate_parasitics -placement
+repair_design
+lap "electrical repair"
 estimate_parasitics -placement
 report_corners stdout
 foreach corner $corners {

@@ -65,13 +65,28 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 lap "shift hold"
 # After a route read back from the database, repair on its parasitics has also
-# stopped on EST-0104. Hold is then repaired on placement parasitics, and the
-# ECO stage mends what extraction shows.
-if {[catch {repair_timing -hold -hold_margin 5} message]} {
-  puts "hold repair on route parasitics stopped: $message"
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin 5
+# stopped on EST-0104. Hold is then repaired on placement parasitics. A repair
+# that reaches its buffer limit (RSZ-0060) keeps what it inserted, and the ECO
+# stage mends what extraction shows.
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    return ", stopped at the buffer limit (RSZ-0060)"
+  }
+  return ""
 }
+set hold_repair "on route parasitics"
+if {[catch {append hold_repair [repair_hold]} message]} {
+  if {![string match *EST-0104* $message]} {
+    error $message
+  }
+  set hold_repair "on placement parasitics after EST-0104"
+  estimate_parasitics -placement
+  append hold_repair [repair_hold]
+}
+puts "hold repair $hold_repair"
 lap "hold repair"
 global_route -start_incremental
 detailed_placement
@@ -84,6 +99,7 @@ write_db $build_dir/global_route.odb
 
 set report [open $reports/global_route.rpt w]
 puts $report "overflow $overflow"
+puts $report "hold repair $hold_repair"
 report_corners $report
 close $report
 report_design_area >> $reports/global_route.rpt

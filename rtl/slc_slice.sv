@@ -332,48 +332,67 @@ module slc_slice
     end
   end
 
-  assign chi_link_enable = chi_link_busy
-                         | tracker_link_due
-                         | flit_pending
-                         | (|credit_held)
-                         | reset_hold[0];
+  // Each gate's enable is the unit's work of the cycle before, held in a register, with
+  // the arrivals of this cycle. A unit's busy flags are a wide reduction, and the gates
+  // see their clock about 600 ps ahead of the unit's registers, so the reduction cannot
+  // reach a gate within the cycle. Work that a unit holds now was held or arrived in the
+  // cycle before, or was left by reset, so the gate is open in every cycle in which the
+  // unit has work. It stays open one cycle longer when the unit goes idle.
+  logic [GATES-1:0] unit_work;
+  logic [GATES-1:0] unit_arrivals;
+  logic [GATES-1:0] unit_held;
 
-  assign req_pipe_enable = req_pipe_busy
-                         | req_valid
-                         | replay_valid
-                         | reset_hold[1];
+  assign unit_work = {axi_master_busy,
+                      buffers_busy,
+                      tracker_busy,
+                      data_banks_busy,
+                      snoop_filter_busy,
+                      req_pipe_busy,
+                      chi_link_busy};
 
-  assign snoop_filter_enable = snoop_filter_busy
-                             | req_valid
-                             | replay_valid
-                             | reset_hold[2];
+  assign unit_arrivals[0] = tracker_link_due
+                          | flit_pending
+                          | (|credit_held);
 
-  assign tracker_enable = tracker_busy
-                        | req_valid
-                        | rsp_valid
-                        | dat_valid
-                        | r_valid
-                        | b_valid
-                        | wb_release_valid
-                        | reset_hold[4];
+  assign unit_arrivals[1] = req_valid
+                          | replay_valid;
 
-  assign data_banks_enable = data_banks_busy
-                           | (look_valid & slc_hit)
-                           | bg_valid
-                           | reset_hold[3];
+  assign unit_arrivals[2] = req_valid
+                          | replay_valid;
 
-  assign line_buffers_enable = buffers_busy
-                             | dat_valid
-                             | r_valid
-                             | bg_read_valid
-                             | reset_hold[5];
+  assign unit_arrivals[3] = look_valid
+                          | bg_valid;
 
-  assign axi_master_enable = axi_master_busy
-                           | ar_valid
-                           | r_reserve
-                           | aw_valid
-                           | axi_responses_due
-                           | reset_hold[6];
+  assign unit_arrivals[4] = req_valid
+                          | rsp_valid
+                          | dat_valid
+                          | r_valid
+                          | b_valid
+                          | wb_release_valid;
+
+  assign unit_arrivals[5] = dat_valid
+                          | r_valid
+                          | bg_read_valid;
+
+  assign unit_arrivals[6] = ar_valid
+                          | r_reserve
+                          | aw_valid
+                          | axi_responses_due;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : gate_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_held[gate] <= unit_work[gate] | unit_arrivals[gate] | reset_hold[gate];
+    end
+  end
+
+  assign chi_link_enable = unit_held[0] | unit_arrivals[0] | reset_hold[0];
+  assign req_pipe_enable = unit_held[1] | unit_arrivals[1] | reset_hold[1];
+  assign snoop_filter_enable = unit_held[2] | unit_arrivals[2] | reset_hold[2];
+  assign data_banks_enable = unit_held[3] | unit_arrivals[3] | reset_hold[3];
+  assign tracker_enable = unit_held[4] | unit_arrivals[4] | reset_hold[4];
+  assign line_buffers_enable = unit_held[5] | unit_arrivals[5] | reset_hold[5];
+  assign axi_master_enable = unit_held[6] | unit_arrivals[6] | reset_hold[6];
 
   clock_gate u_cg_chi_link (
     .clk     (clk),
