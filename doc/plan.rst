@@ -439,17 +439,33 @@ Budgets.
 The nine tall macros stand in two rows along the south edge, pins facing west.
 From west to east the core holds:
 
-* A strip of about 35 um for the CHI link and the request pipeline, with the
-  fill buffers and the tracker west of the arrays.
+* A strip of about 35 um for the CHI link, the request pipeline and the
+  tracker.
 * A column holding the filter macro above the four tag macros, which stand in
   one line (170.4 um tall in all).
 * Four bank columns, each with half 0 below half 1.
-* An east strip of about 23 um for the AXI master and the writeback buffers.
+* An east strip of about 18 um for the AXI pin registers. The line buffers
+  and the rest of the AXI master are placed over the band north of the arrays
+  and in the channels.
 
-Each macro column has a channel of about 12 um on its pin side for its escape
-routing, its read multiplexer and its write staging. The band north of the
-macro columns, about 66 um before halos, holds the register port and takes
-overflow. Buses from the arrays to the edges run over the macros on M5 to M7.
+Each macro column has a channel of about 18 um on its pin side for its escape
+routing and its read links. The band north of the macro columns, about 66 um
+before halos, holds the register port and takes overflow. Buses from the arrays
+to the edges run over the macros on M5 to M7.
+
+Above the bank columns M6 is the only horizontal layer, so no bank bus is wider
+than one 256-bit beat where it crosses a column. A column selects between its
+own two macros with one-hot enables, once for a hit and once for a background
+read, because it can read half 0 for one and half 1 for the other in the same
+cycle. Each selected beat is ORed into a chain from column to column. Hit
+chains run west to the array register, and background chains run east to the
+staging registers of the line buffers, which placement puts east of the arrays.
+The links are AO221 cells instanced in ``data_banks``, because synthesis
+otherwise folds the chains back into one select over all eight macros. Write
+data keeps its two 256-bit halves, each running along the row of macros that
+stores it. Every boundary between two bank columns is then crossed by 1,024
+data wires (two read chains and two write halves), where the select over eight
+macros needed at least 1,280.
 
 Pin plan
 --------

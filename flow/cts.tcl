@@ -337,10 +337,10 @@ report_corners stdout
 foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
 }
-# Each setup move takes about 4 s once the tree is built, and the worst paths
-# here end on the unit gates' enables, so the repair is held to 100 moves.
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-  -max_iterations 100
+# A setup move takes about 1 s once the tree is built, and each failing
+# endpoint gets its turn, up to 400 moves in all.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_iterations 400
 lap "setup repair"
 pad_shift_hold 5 cts
 detailed_placement

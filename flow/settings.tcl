@@ -59,7 +59,7 @@ set utilization_band {0.45 0.55}
 
 # macro columns, west to east from the core edge
 set west_strip 35.0
-set pin_channel 12.0
+set pin_channel 18.0
 set macro_halo 1.08
 set macro_grid_x 0.432
 set macro_grid_y 2.16

@@ -180,19 +180,70 @@ module data_banks
     end
   end
 
+  // read selects, one-hot over columns and halves
+  logic [BANKS-1:0][1:0] hit_select;
+  logic [BANKS-1:0][1:0] bg_select;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      hit_select[b][0] = hit_capture0 && hit_capture_bank == 2'(b);
+      hit_select[b][1] = hit_capture1 && !hit_capture0 && hit_capture_bank == 2'(b);
+      bg_select[b][0] = bg_capture0 && !bg_capture1 && bg_capture_bank == 2'(b);
+      bg_select[b][1] = bg_capture1 && bg_capture_bank == 2'(b);
+    end
+  end
+
+  // column reads and chains
+  // Each column selects between its own two arrays and ORs in the chain from its
+  // neighbour, hits towards the array register in the west and background reads
+  // towards the line buffers in the east. The links are AO221 cells instanced here
+  // because synthesis otherwise folds the chains into one select over all eight
+  // arrays, whose 2,048 inputs then cross the bank columns.
+  logic [BANKS-1:0][255:0] hit_chain;
+  logic [BANKS-1:0][255:0] bg_chain;
+
+  assign hit_chain[BANKS-1] = ({256{hit_select[BANKS-1][0]}} & macro_rdata[2*BANKS-2])
+                            | ({256{hit_select[BANKS-1][1]}} & macro_rdata[2*BANKS-1]);
+  assign bg_chain[0] = ({256{bg_select[0][0]}} & macro_rdata[0])
+                     | ({256{bg_select[0][1]}} & macro_rdata[1]);
+
+  for (genvar b = 0; b < BANKS - 1; b++) begin : g_hit_link
+    for (genvar i = 0; i < 256; i++) begin : g_bit
+      AO221x2_ASAP7_75t_L u_link (
+        .A1 (hit_select[b][0]),
+        .A2 (macro_rdata[2*b][i]),
+        .B1 (hit_select[b][1]),
+        .B2 (macro_rdata[2*b+1][i]),
+        .C  (hit_chain[b+1][i]),
+        .Y  (hit_chain[b][i])
+      );
+    end
+  end
+
+  for (genvar b = 1; b < BANKS; b++) begin : g_bg_link
+    for (genvar i = 0; i < 256; i++) begin : g_bit
+      AO221x2_ASAP7_75t_L u_link (
+        .A1 (bg_select[b][0]),
+        .A2 (macro_rdata[2*b][i]),
+        .B1 (bg_select[b][1]),
+        .B2 (macro_rdata[2*b+1][i]),
+        .C  (bg_chain[b-1][i]),
+        .Y  (bg_chain[b][i])
+      );
+    end
+  end
+
   // array register for hit beats
   always_ff @(posedge clk) begin
-    if (hit_capture0) begin
-      hit_beat_data <= macro_rdata[2*hit_capture_bank];
-    end else if (hit_capture1) begin
-      hit_beat_data <= macro_rdata[2*hit_capture_bank+1];
+    if (hit_capture0 || hit_capture1) begin
+      hit_beat_data <= hit_chain[0];
     end
   end
 
   // background read beats go straight to the buffers
   assign bg_read_valid = bg_capture0 || bg_capture1;
   assign bg_read_beat = bg_capture1;
-  assign bg_read_data = bg_capture1 ? macro_rdata[2*bg_capture_bank+1] : macro_rdata[2*bg_capture_bank];
+  assign bg_read_data = bg_chain[BANKS-1];
 
   assign busy = hit_second || hit_capture0 || hit_capture1 || bg_second || bg_capture0 || bg_capture1;
 
