@@ -95,7 +95,7 @@ global_route -start_incremental
 repair_design
 lap "repair_design"
 pad_shift_hold 5 eco
-repair_timing -hold -hold_margin 5
+set hold_repair [repair_hold]
 lap "hold repair"
 if {$fix_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
@@ -174,6 +174,7 @@ foreach corner $corners {
 }
 lap "extraction"
 puts $report "nets rerouted $torn"
+puts $report "hold repair done[string map {, :} $hold_repair]"
 puts $report "after: [violations]"
 puts $report "router violations $router_violations"
 puts $report "antenna violations $antennas"

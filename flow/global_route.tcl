@@ -54,29 +54,20 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
 }
 report_checks -path_delay min -scenes ss -format full_clock_expanded -fields {cap slew}
-# The padding is written straight into the database, so its nets are routed
-# before repair_timing times them. Repair inside an incremental route stops on
-# EST-0104 (inconsistent parasitics state), so each incremental route only
-# wraps the legalization, as in the stock flow.
-pad_shift_hold 5 global_route
+# The padding is written straight into the database, which the router sees
+# only inside an incremental route, and its nets must be routed before
+# repair_timing times them: a net with no route stops the estimator on EST-0104
+# (inconsistent parasitics state). The resizer routes its own buffers as it
+# inserts them, so the repair runs outside, as in the stock flow.
 global_route -start_incremental
+pad_shift_hold 5 global_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_padding.rpt
 estimate_parasitics -global_routing
 lap "shift hold"
-# After a route read back from the database, repair on its parasitics has also
-# stopped on EST-0104. Hold is then repaired on placement parasitics. A repair
-# that reaches its buffer limit (RSZ-0060) keeps what it inserted, and the ECO
-# stage mends what extraction shows.
-proc repair_hold {} {
-  if {[catch {repair_timing -hold -hold_margin 5} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    return ", stopped at the buffer limit (RSZ-0060)"
-  }
-  return ""
-}
+# Should the estimator still stop on EST-0104, hold is repaired on placement
+# parasitics. A repair that reaches its buffer limit (RSZ-0060) keeps what it
+# inserted, and the ECO stage mends what extraction shows.
 set hold_repair "on route parasitics"
 if {[catch {append hold_repair [repair_hold]} message]} {
   if {![string match *EST-0104* $message]} {

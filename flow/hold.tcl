@@ -63,6 +63,19 @@ proc pad_shift_hold {margin stage} {
   return $added
 }
 
+# hold repair up to the resizer's buffer limit
+# A repair that reaches the limit (RSZ-0060) keeps what it inserted, and the
+# stage says so in its report.
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    return ", stopped at the buffer limit (RSZ-0060)"
+  }
+  return ""
+}
+
 # scan chains in the order of the tree's leaves
 # The chains are stitched before the tree exists, so the flops of one clock
 # gate's branch stay together but their order inside it ignores the leaves.

@@ -24,11 +24,13 @@ if [ "$design" = rtl ]; then
   files=$(python3 -c "import json, sys; print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in json.load(open('design.json'))['files']))" "$rtl_dir") \
     || fail "design.json not read"
   yosys -q -l "$work/yosys.log" -p "read_liberty -lib $kit/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
+    read_liberty -lib $kit/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz; \
     read_liberty -lib $kit/fakeram7_256x256.lib; read_liberty -lib $kit/fakeram7_128x64.lib; \
     read_slang --top slc_slice --ignore-assertions $files; hierarchy -check -top slc_slice; \
     proc; bwmuxmap; opt_clean; write_verilog -noattr $work/design.v" > /dev/null 2>&1 \
     || fail "RTL not read, see $work/yosys.log"
-  models="$work/cells/icg.v"
+  # the bank read links are kit cells in the RTL
+  models="$work/cells/cells.v $work/cells/icg.v"
 else
   [ -f "$design" ] || fail "netlist $design missing"
   scripts/netlist_wrapper.py "$design" slc_slice "$work/design.v" || fail "netlist $design not wrapped"
