@@ -34,7 +34,7 @@ synth -top $top -flatten -noabc
 # Banks under eight flops keep their enable muxes, which cost less than a gate and its own clock branch.
 # The AXI pin registers keep theirs too: they load on a handshake input, which reaches a gate's enable
 # about 200 ps late against the gate's early clock, beyond the port budget.
-select -set axi_pins w:*axi_* w:u_axi_master.r_* %ci1 t:*DFF* %i
+select -set axi_pins w:axi_* w:u_axi_master.axi_* w:u_axi_master.r_* %u %u %ci1 t:*DFF* %i
 dffunmap -ce-only @axi_pins
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 

@@ -329,9 +329,9 @@ module axi_master
   // bursts and writes that memory still owes a response
   // The count holds the unit's gate open for R and B beats, whose pins arrive too late for the gate.
   // The handshakes are registered before they are counted, because the pins also arrive too late
-  // for the adders, and an address taken in this cycle sets responses_due directly. While a
-  // registered last beat waits to be counted, the count is one too high, so the gate stays open
-  // a cycle longer.
+  // for the adders. In the cycle after an address is taken the gate is open on the valid that the
+  // unit held, and responses_due takes over a cycle later. While a registered last beat waits to be
+  // counted, the count is one too high, so the gate stays open a cycle longer.
   localparam int OPEN_W = $clog2(TRACKER_ENTRIES + 1);
 
   logic              ar_taken;
@@ -362,8 +362,7 @@ module axi_master
       b_taken <= axi_bvalid && axi_bready;
       reads_open <= reads_open_next;
       writes_open <= writes_open_next;
-      responses_due <= reads_open_next != '0 || writes_open_next != '0 ||
-                       (axi_arvalid && axi_arready) || (axi_awvalid && axi_awready);
+      responses_due <= reads_open_next != '0 || writes_open_next != '0;
     end
   end
 

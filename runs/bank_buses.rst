@@ -1,5 +1,5 @@
-Bank data buses, a trial not adopted
-====================================
+Bank data buses
+===============
 
 Global routing of the first stitched and clock-treed database (RTL of commit
 6602e89) overflowed on the horizontal layers over the bank columns (x 140 to
@@ -59,3 +59,66 @@ specification, and global routing of the unchanged RTL had ended without
 overflow with the reserve alone. The trial was therefore not taken into the RTL.
 Neither variant was routed in detail, and no mutant, gate simulation or
 equivalence check was run on it.
+
+Chains without registers, adopted
+---------------------------------
+
+A second trial on commit 98d2c42 kept every cycle and register of the bank
+paths. Each column selects between its own two arrays with one-hot enables,
+once for a hit and once for a background read, because a column can read half
+0 for one and half 1 for the other in the same cycle. The selected beat is ORed
+into a chain from the neighbouring column: hits run west to the array register
+and background reads east to the line buffers' staging registers, which
+placement puts east of the arrays. A ``keep`` attribute on the chain nets did
+not hold, since ABC built one link as an OR3 of two columns and the chain, so
+the links are instanced AO221x2 cells. In the synthesized netlist each array's
+read port then feeds only its own column's 512 link cells. Variant A also sent
+write data as one 256-bit bus over two cycles, and variant B kept the two
+write halves as before. One placement was made of each variant, followed by the
+same side global route as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M4
+     - M6
+     - Total overflow
+     - Placed WNS (ps)
+     - Cells after synthesis
+   * - main, placement run 6, 12 um channels
+     - 1,311
+     - 3,425
+     - 4,760
+     - -44.6
+     - 78,781
+   * - A, 12 um channels
+     - 121
+     - 255
+     - 376
+     - -139.1
+     - 78,029
+   * - B, 12 um channels
+     - 87
+     - 206
+     - 294
+     - -43.1
+     - 78,230
+   * - A, 18 um channels
+     - 112
+     - 68
+     - 180
+     - -56.8
+     - 78,029
+   * - B, 18 um channels
+     - 24
+     - 79
+     - 103
+     - -44.0
+     - 78,230
+
+Variant A lost the write path into the arrays, from the fill-line index through
+the wider store multiplexer to eight arrays in place of four (-139.1 ps).
+Variant B with 18 um channels was taken (commit 793da9a). The wider channels
+shrink the east strip from 47.6 to 17.6 um. Bench, coverage and mutants passed
+on both variants. The differences between rows rest on one placement each.
