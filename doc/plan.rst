@@ -716,6 +716,16 @@ carries on top.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. At freeze ``TRACKER_ENTRIES`` is fixed from the
-first synthesis, the outline is set from the placed area and joins the limits,
-and revision 2 is built from that netlist.
+The RTL is frozen at commit b00b8e9, with ``TRACKER_ENTRIES`` at 24. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit message and recorded under ``runs/``.
+
+The outline at freeze is a die of 313.20 by 263.52 um (82,534 um2), with a
+core of 308.88 by 259.20 um (80,062 um2, 1.19:1). The frozen RTL placed on the
+trial core of 308.88 by 257.04 um (run D, ``runs/first_pass.rst``) takes
+40,212 um2 of cells, taps and macros, which is 50.2% of the frozen core. The
+trial core, one 2.16 um step shorter, gave 50.6%. Revision 2 keeps the width,
+and 56% of the same placed area gives a core height of about 232 um. Every
+west and east pin lies within 200 um of the south edge of the core, and the
+south pins stay where they are, so all kept pins fit inside revision 2's
+outline.

@@ -59,8 +59,16 @@ foreach corner $corners {
 if {$fix_setup} {
   set to_fix 1
 }
+# A second session after a failed repair writes the routed database unchanged,
+# so that the sign-off can judge it, and the report says so.
+if {[info exists ::env(ECO_FAILED)]} {
+  puts $report "repair failed, final views written unpatched (see logs/eco.log)"
+  set to_fix 0
+}
 if {!$to_fix} {
-  puts $report "nothing within the ECO's reach"
+  if {![info exists ::env(ECO_FAILED)]} {
+    puts $report "nothing within the ECO's reach"
+  }
   close $report
   write_final
   file copy -force $build_dir/finish.spef $final_dir/$design.spef
@@ -94,7 +102,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 lap "repair_design"
-pad_shift_hold 5 eco
 set hold_repair [repair_hold]
 lap "hold repair"
 if {$fix_setup} {

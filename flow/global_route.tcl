@@ -44,53 +44,17 @@ if {$overflow} {
   error "global route left an overflow of $overflow, see $reports/route_congestion.rpt"
 }
 
-write_db $build_dir/global_route_unrepaired.odb
-
-# hold at global route
-# Hold buffers go in before detailed routing, where a new net costs little.
-estimate_parasitics -global_routing
-report_corners stdout
-foreach corner $corners {
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
-}
-report_checks -path_delay min -scenes ss -format full_clock_expanded -fields {cap slew}
-# The padding is written straight into the database, which the router sees
-# only inside an incremental route, and its nets must be routed before
-# repair_timing times them: a net with no route stops the estimator on EST-0104
-# (inconsistent parasitics state). The resizer routes its own buffers as it
-# inserts them, so the repair runs outside, as in the stock flow.
-global_route -start_incremental
-pad_shift_hold 5 global_route
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_padding.rpt
-estimate_parasitics -global_routing
-lap "shift hold"
-# Should the estimator still stop on EST-0104, hold is repaired on placement
-# parasitics. A repair that reaches its buffer limit (RSZ-0060) keeps what it
-# inserted, and the ECO stage mends what extraction shows.
-set hold_repair "on route parasitics"
-if {[catch {append hold_repair [repair_hold]} message]} {
-  if {![string match *EST-0104* $message]} {
-    error $message
-  }
-  set hold_repair "on placement parasitics after EST-0104"
-  estimate_parasitics -placement
-  append hold_repair [repair_hold]
-}
-puts "hold repair $hold_repair"
-lap "hold repair"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-connect_supplies
-lap "incremental route"
-
+# timing on route parasitics
+# Hold is left to the ECO stage, which repairs it on extracted parasitics. On
+# route parasitics the resizer reroutes every net it touches, and its repair of
+# about 3,000 endpoints had not finished a pass after 20 minutes (run C).
+# Padding written straight into the database instead stopped the estimator on
+# EST-0104 (inconsistent parasitics state).
 estimate_parasitics -global_routing
 write_db $build_dir/global_route.odb
 
 set report [open $reports/global_route.rpt w]
 puts $report "overflow $overflow"
-puts $report "hold repair $hold_repair"
 report_corners $report
 close $report
 report_design_area >> $reports/global_route.rpt

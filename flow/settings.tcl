@@ -45,14 +45,14 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
 # outline
-# Synthesis gives 10,650 um2 of cells. Scan flops, their tie cells, taps and
-# port buffers bring that to about 12,800 um2, and the arrays add 26,580 um2,
-# so 50% utilization needs 78,700 um2 of core: 308.88 x 257.04 um at 1.2:1.
-# Both sides are multiples of 2.16 um, where rows (0.27), sites (0.054) and
-# M4/M5 tracks (0.048) meet, and the core sits 2.16 um inside the die.
+# The outline at freeze: the placed design of the frozen RTL takes 40,212 um2
+# of cells, taps and macros, which is 50.2% of a 308.88 x 259.20 um core
+# (1.19:1). Both sides are multiples of 2.16 um, where rows (0.27), sites
+# (0.054) and M4/M5 tracks (0.048) meet, and the core sits 2.16 um inside the
+# die.
 set core_margin 2.16
 set core_width 308.88
-set core_height 257.04
+set core_height 259.20
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization_band {0.45 0.55}

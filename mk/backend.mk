@@ -34,9 +34,11 @@ $(BUILD)/stamps/route: $$(call stale,route,$$(BUILD)/route.odb) $$(STAMPS)/globa
 $(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/finish.odb) $$(STAMPS)/route
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
-# The ECO reads the finished database and writes the final views, patched or not.
+# The ECO reads the finished database and writes the final views, patched or
+# not. Should its repair fail, a second session writes them unpatched, and
+# reports/eco.rpt says so.
 $(BUILD)/stamps/eco: $$(call stale,eco,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/final
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl || ECO_FAILED=1 $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/stamps/gds: $$(call stale,gds,$$(BUILD)/final/$$(DESIGN).gds) $$(STAMPS)/eco
 	$(call run_stage,gds,klayout -zz -r flow/gds.py \
