@@ -6,10 +6,8 @@ lap "read"
 set reports $build_dir/reports
 file mkdir $reports
 
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

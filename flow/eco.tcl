@@ -38,10 +38,11 @@ proc write_final {} {
   write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
 }
 
-# An ECO mends what routing left: hold, slew and capacitance, and setup misses
-# of up to 50 ps. A larger setup miss is the netlist's, and rerouting for it
-# here would cost half an hour for nothing.
-set eco_setup_reach -50.0
+# An ECO mends what routing left: hold, slew and capacitance, and setup. After
+# the first routes the worst setup paths were weak placement buffers driving
+# routed wires of 20 to 60 fF (run C), which repair reaches, so setup repair
+# runs at any miss, bounded to 300 moves.
+set eco_setup_reach -1e9
 set before [violations]
 set report [open $reports/eco.rpt w]
 puts $report "before: $before"
@@ -105,8 +106,8 @@ lap "repair_design"
 set hold_repair [repair_hold]
 lap "hold repair"
 if {$fix_setup} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-    -max_iterations 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_iterations 300
   lap "setup repair"
 }
 
@@ -148,12 +149,10 @@ lap "incremental route"
 # The router can stop on a pin that it finds no access to (DRT-1231), on a net
 # that the repair did not touch. That net's wiring is torn up as well and the
 # route is run again.
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {
     detailed_route \
-      -bottom_routing_layer $bottom_layer \
-      -top_routing_layer $top_layer \
       -output_drc $reports/eco_drc.rpt \
       -verbose 1
   } message]} break

@@ -6,6 +6,17 @@ synth = "build/slc_slice/synth/slc_slice.v"
 odb = "build/slc_slice/final/slc_slice.odb"
 gds = "build/slc_slice/final/slc_slice.gds"
 
+# outline at RTL freeze, 313.20 x 263.52 um
+[[goal]]
+figure = "die_width_um"
+min = 313.19
+max = 313.21
+
+[[goal]]
+figure = "die_height_um"
+min = 263.51
+max = 263.53
+
 [[macro]]
 name = "fakeram7_256x256"
 
