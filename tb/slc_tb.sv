@@ -1355,6 +1355,55 @@ module slc_tb;
     u_memory.write_latency_min = 2;
     u_memory.write_latency_max = 8;
 
+    // a readout into the third writeback buffer
+    // Two writebacks with their data held back take two buffers. A hit held at CompAck comes first,
+    // second or third among them and is let go just before the CleanUnique, whose dirty SLC copy
+    // is then read out into a third buffer.
+    for (int place = 0; place < 3; place++) begin
+      line_key_t dirty;
+      line_key_t held;
+      line_key_t written [2];
+      logic [14:0] held_key;
+      int writer;
+      dirty = line_at(1'b0, 'hde0 + place, 'h58 + place);
+      held = line_at(1'b0, 'hde8 + place, 'h5c + place);
+      transact(3, REQ_READ_UNIQUE, dirty, 4'd0, resp);
+      u_mesh.store(3, dirty);
+      transact_quietly(3, REQ_WRITE_BACK_FULL, dirty, 4'd0);
+      transact_quietly(2, REQ_READ_SHARED, dirty, 4'd0);
+      transact_quietly(2, REQ_READ_SHARED, held, 4'd0);
+      for (int w = 0; w < 2; w++) begin
+        written[w] = line_at(1'b0, 'hdf0 + place * 2 + w, 'h60 + place * 2 + w);
+        transact(w, REQ_READ_UNIQUE, written[w], 4'd1, resp);
+        u_mesh.store(w, written[w]);
+      end
+      cycles(50);
+      writes_start = axi_writes_seen;
+      u_mesh.answer_delay_min = 200;
+      u_mesh.hold_comp_ack[golden.holding(3, held)] = 1;
+      writer = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (k == place) begin
+          held_key = u_mesh.request(3, REQ_READ_SHARED, held, 4'd0);
+          wait_answered(held_key, "hit held at CompAck");
+        end else begin
+          key = u_mesh.request(writer, REQ_WRITE_BACK_FULL, written[writer], 4'd1);
+          wait_answered(key, "WriteBackFull with its data held back");
+          writer++;
+        end
+      end
+      u_mesh.hold_comp_ack.delete();
+      wait_done(held_key, "hit held at CompAck");
+      cycles(20);
+      transact(2, REQ_CLEAN_UNIQUE, dirty, 4'd0, resp);
+      expect_resp(resp, RESP_UC, "CleanUnique of a dirty SLC line");
+      u_mesh.answer_delay_min = 0;
+      wait_quiet("readout into the third writeback buffer");
+      expect_writes(writes_start, 3, "two writebacks and a CleanUnique of a dirty SLC line");
+      transact_quietly(2, REQ_EVICT, dirty, 4'd0);
+      transact_quietly(3, REQ_EVICT, held, 4'd0);
+    end
+
     // one line per way and set bit
     // every line has its own tag, so that a tag row read from the wrong set never matches
     lines.delete();
@@ -1579,6 +1628,18 @@ module slc_tb;
     u_memory.hold_reads = 0;
     wait_quiet("status");
     u_reg.expect_value(REG_STATUS, 32'd0, "status at rest");
+
+    // a hit awaiting CompAck holds an entry and no buffer
+    a = line_at(1'b0, 'hf30, 'h7c);
+    transact_quietly(0, REQ_READ_SHARED, a, 4'd0);
+    cycles(50);
+    u_mesh.hold_comp_ack[golden.holding(1, a)] = 1;
+    key = u_mesh.request(1, REQ_READ_SHARED, a, 4'd0);
+    wait_answered(key, "hit held at CompAck");
+    u_reg.expect_value(REG_STATUS, 32'h0000_0101, "status with a hit awaiting CompAck");
+    u_mesh.hold_comp_ack.delete();
+    wait_quiet("hit held at CompAck");
+    u_reg.expect_value(REG_STATUS, 32'd0, "status after the CompAck");
 
     // event counters
     for (int i = 0; i < EVENT_COUNTERS; i++) begin
@@ -1874,41 +1935,76 @@ module slc_tb;
     final_checks();
   endtask
 
-  task automatic review_eviction_overtake_victim();
+  // a ReadShared of cluster 3 held at CompAck
+  task automatic held_read(line_key_t line, output logic [14:0] key);
+    u_mesh.hold_comp_ack[golden.holding(3, line)] = 1;
+    key = u_mesh.request(3, REQ_READ_SHARED, line, 4'd0);
+    wait_answered(key, "read held at CompAck");
+  endtask
+
+  // reads held at CompAck before and after the hit shift the tracker entries of the victim and of
+  // the waiting ReadUnique. Those after it are let go before the fill, and the others at the end.
+  task automatic overtake_victim_once(int step, int leading, int trailing);
     line_key_t line;
     line_key_t other;
     logic [14:0] reader_key;
     logic [14:0] writer_key;
+    line_key_t late [$];
     logic [14:0] key;
+    logic [14:0] late_keys [$];
     logic [2:0] resp;
     int unsigned writes_start;
 
-    reset_all();
-    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
-    line = line_at(1'b0, 'h2300, 'h44);
-    other = line_at(1'b0, 'h2301, 'hc4);
+    line = line_at(1'b0, 'h2300 + step * 2, 'h44 + step);
+    other = line_at(1'b0, 'h2301 + step * 2, 'hc4 + step);
     transact(3, REQ_READ_UNIQUE, line, 4'd0, resp);
     u_mesh.store(3, line);
     transact_quietly(3, REQ_WRITE_BACK_FULL, line, 4'd5);
+    for (int i = 0; i < leading; i++) begin
+      held_read(line_at(1'b0, 'h2400 + step * 32 + i, (step * 21 + i) % 64), key);
+    end
 
     // a hit waits for CompAck and a ReadUnique waits behind it
     u_mesh.hold_comp_ack[golden.holding(0, line)] = 1;
     reader_key = u_mesh.request(0, REQ_READ_SHARED, line, 4'd0);
     wait_answered(reader_key, "hit held at CompAck");
+    for (int i = leading; i < leading + trailing; i++) begin
+      late.push_back(line_at(1'b0, 'h2400 + step * 32 + i, (step * 21 + i) % 64));
+      held_read(late[$], key);
+      late_keys.push_back(key);
+    end
     writer_key = u_mesh.request(1, REQ_READ_UNIQUE, line, 4'd0);
     cycles(20);
+    foreach (late[i]) begin
+      u_mesh.hold_comp_ack.delete(golden.holding(3, late[i]));
+    end
+    foreach (late_keys[i]) begin
+      wait_done(late_keys[i], "read let go after the ReadUnique");
+    end
 
     // the only way of partition 5 holds the dirty line
-    u_memory.write_latency_min = 300;
-    u_memory.write_latency_max = 300;
     writes_start = axi_writes_seen;
     key = u_mesh.request(2, REQ_READ_SHARED, other, 4'd5);
     wait_done(key, "fill that replaces the dirty line");
     cycles(30);
-    expect_writes(writes_start, 1, "dirty line replaced in the only way of its partition");
+    expect_writes(writes_start, 1, $sformatf("dirty line replaced in the only way of its partition, %0d and %0d reads held", leading, trailing));
     u_mesh.hold_comp_ack.delete();
     wait_done(writer_key, "ReadUnique behind the hit");
     wait_quiet("dirty victim against a waiting request");
+  endtask
+
+  task automatic review_eviction_overtake_victim();
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd5, 32'h01);
+    u_memory.write_latency_min = 300;
+    u_memory.write_latency_max = 300;
+    overtake_victim_once(0, 0, 0);
+
+    // the tracker is filled up to the ReadUnique, which waits with the fewest entries left free,
+    // and the victim moves up step by step
+    for (int leading = 0; leading <= TRACKER_ENTRIES - 7; leading++) begin
+      overtake_victim_once(leading + 1, leading, TRACKER_ENTRIES - 4 - leading);
+    end
     final_checks();
   endtask
 
