@@ -8,7 +8,12 @@ failing case. Each finding below has been fixed in the plan, or its reason for
 no fix is given, and is covered by a testbench run (``+test=...``), a protocol
 model of ``make model`` or a flow run. Findings R14 to R19 came from a later
 read of the plan's ordering rules, tracker and reset sequence, after the RTL had
-been written, and were each worked through the RTL cycle by cycle.
+been written, and were each worked through the RTL cycle by cycle. Findings
+R20 to R23 came from a read of the changes made during the first pass to GDS:
+the unit gates' held enables, the bank read chains, the AXI master's response
+count, the AXI pin registers left without clock gates, and the outline at
+freeze. That read found the RTL sound in every case it worked through, and
+the faults below are in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +208,33 @@ been written, and were each worked through the RTL cycle by cycle.
        now states that SLC contents are lost and that cluster caches must be
        flushed or invalidated before traffic resumes.
      - ``review`` (``+test=review``), ``reset_main``
+   * - R20
+     - The interface allowed inbound ``flitpend`` and ``flitv`` to rise in the
+       same cycle. With the slice idle, the link's gate is then still closed
+       when the first flit arrives, and the flit and its credit are lost.
+     - Low
+     - The interface now requires ``flitpend`` in the cycle before every
+       inbound ``flitv``, as the bench's mesh model already drives it.
+     - every run (mesh model)
+   * - R21
+     - The plan counted 1,024 data wires over each bank column boundary, but
+       the RXDAT beat from the CHI link to the line buffers, which are placed
+       east of the arrays, crosses every boundary too.
+     - Low
+     - The plan now counts 1,280 wires, against up to 1,792 before the chains.
+     - side global route in ``runs/bank_buses.rst``
+   * - R22
+     - The floorplan section gave an east strip of 18 um and a north band of
+       66 um, and placed the line buffers both north and east of the arrays.
+     - Low
+     - Corrected to 17 um and 89 um at freeze (62 um in revision 2), with the
+       line buffers east of the arrays, where placement puts them.
+     - ``make check-floorplan``
+   * - R23
+     - The RTL freeze cited run D's placed area before any run record held it.
+     - Low
+     - ``runs/first_pass.rst`` records run D's placement.
+     - run D
 
 The outline at 50% and 56%, the pin counts and pitch, the port budgets, cycles
 2 to 5 with 80 ps skew, routing over the macros on M6, idle power, leakage at

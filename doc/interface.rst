@@ -87,8 +87,9 @@ outbound channels are ``txrsp``, ``txsnp`` and ``txdat``.
    * - ``flitpend``
      - in
      - out
-     - Flit pending. Inbound it only wakes clock gates. Outbound it is 1
-       whenever the slice is out of reset.
+     - Flit pending. Inbound it wakes the link's clock gate, so the partner
+       must assert it in the cycle before every inbound ``flitv`` and may hold
+       it high. Outbound it is 1 whenever the slice is out of reset.
    * - ``flitv``
      - in
      - out

@@ -444,14 +444,14 @@ From west to east the core holds:
 * A column holding the filter macro above the four tag macros, which stand in
   one line (170.4 um tall in all).
 * Four bank columns, each with half 0 below half 1.
-* An east strip of about 18 um for the AXI pin registers. The line buffers
-  and the rest of the AXI master are placed over the band north of the arrays
-  and in the channels.
+* An east strip of about 17 um for the AXI pin registers.
 
 Each macro column has a channel of about 18 um on its pin side for its escape
-routing and its read links. The band north of the macro columns, about 66 um
-before halos, holds the register port and takes overflow. Buses from the arrays
-to the edges run over the macros on M5 to M7.
+routing and its read links. The band north of the macro columns, about 89 um
+at freeze and 62 um in revision 2, holds the register port and takes overflow.
+Placement puts the line buffers, their staging registers and most of the AXI
+master east of the arrays, in the east strip and the band above it. Buses from
+the arrays to the edges run over the macros on M5 to M7.
 
 Above the bank columns M6 is the only horizontal layer, so no bank bus is wider
 than one 256-bit beat where it crosses a column. A column selects between its
@@ -459,13 +459,14 @@ own two macros with one-hot enables, once for a hit and once for a background
 read, because it can read half 0 for one and half 1 for the other in the same
 cycle. Each selected beat is ORed into a chain from column to column. Hit
 chains run west to the array register, and background chains run east to the
-staging registers of the line buffers, which placement puts east of the arrays.
-The links are AO221 cells instanced in ``data_banks``, because synthesis
-otherwise folds the chains back into one select over all eight macros. Write
-data keeps its two 256-bit halves, each running along the row of macros that
-stores it. Every boundary between two bank columns is then crossed by 1,024
-data wires (two read chains and two write halves), where the select over eight
-macros needed at least 1,280.
+staging registers of the line buffers. The links are AO221 cells instanced in
+``data_banks``, because synthesis otherwise folds the chains back into one
+select over all eight macros. Write data keeps its two 256-bit halves, each
+running along the row of macros that stores it. With the RXDAT beat from the
+CHI link to the line buffers, every boundary between two bank columns is then
+crossed by 1,280 data wires: two read chains, two write halves and the beat.
+The select over eight macros put up to 1,792 read and write wires over one
+column, and the RXDAT beat came on top.
 
 Pin plan
 --------

@@ -40,9 +40,43 @@ balanced on placement estimates.
 
 The stage padded 192 SI pins with 261 HB4xp67 inside an incremental route, and
 the resizer's hold repair then stopped on EST-0104 (inconsistent parasitics
-state) once more. The fallback repaired hold on placement parasitics (6,420
-buffers), after which the next incremental legalization crashed in the global
-router (signal 11 in ``grt::GlobalRouter::addDirtyNet``). Buffers that a
-script writes into the database are not known to the estimator as routed nets,
-so the stage now leaves hold to the resizer alone, as the stock flow does, and
-the ECO stage no longer pads either.
+state). The fallback repaired hold on placement parasitics (6,420 buffers),
+after which the next incremental legalization crashed in the global router
+(signal 11 in ``grt::GlobalRouter::addDirtyNet``). Without the padding, the
+resizer's repair on route parasitics had not finished its first pass over 3,116
+endpoints after 20 minutes, because it reroutes every net it touches. The route
+stage now only times the route, and hold is repaired by the ECO stage on
+extracted parasitics. Detailed routing then stopped at once on DRT-0509, since
+its layer options are deprecated; the layers are now set by
+``set_routing_layers``.
+
+The worst setup paths on route parasitics write the fill line into the arrays,
+from ``u_tracker.bg_buffer[1]_reg`` through the fill-buffer select to
+``wd_in`` of bank 3 (-381.9 ps). Three placement buffers on that path drive
+routed wires far beyond their size::
+
+    place18652/Y (BUFx5_ASAP7_75t_R)     62.32 fF  151.26  286.23
+    place18651/Y (BUFx2_ASAP7_75t_R)      8.28 fF   65.12  298.61
+    place15705/Y (BUFx2_ASAP7_75t_R)     24.13 fF  200.60  225.58
+
+The ECO stage therefore repairs setup at any miss, up to 300 moves, after its
+electrical repair.
+
+Run D: the frozen RTL
+---------------------
+
+Run D (RTL of commit b00b8e9) synthesized to 79,308 standard cells with 160
+clock gates, and placed at -86.1 ps of setup at SS (TNS -12.2 ns), on the
+request pipeline's victim path (``s1_part_mask`` to ``look_victim_entry``) as
+in earlier placements, followed by ``axi_wready`` into the write-data pin
+registers' enable multiplexers (-77.0 ps)::
+
+    ss setup: wns -86.1 ps, tns -12230 ps, target wns -53 ps, missed
+    Design area 40212 um^2 51% utilization.
+
+The 40,212 um2 of cells, taps and macros are 50.6% of the trial core and 50.2%
+of the core at freeze. After the tree, sinks arrived at 698 to 739 ps at SS
+(41 ps of spread) and 420 to 470 ps at FF, and setup read -176.6 ps at SS,
+now on ``axi_wready`` into 257 enable multiplexers of the write-data pins,
+where run C had one clock gate at -225.9 ps. Global route ended without
+overflow; on its parasitics setup read -311.2 ps and hold -179.4 ps at SS.
