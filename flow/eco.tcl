@@ -60,16 +60,19 @@ foreach corner $corners {
 if {$fix_setup} {
   set to_fix 1
 }
-# A second session after a failed repair writes the routed database unchanged,
-# so that the sign-off can judge it, and the report says so.
+# A second session after a failed repair, or a run with ECO_SKIP set, writes
+# the routed database unchanged, so that the sign-off can judge it, and the
+# report says so.
 if {[info exists ::env(ECO_FAILED)]} {
   puts $report "repair failed, final views written unpatched (see logs/eco.log)"
   set to_fix 0
+} elseif {[info exists ::env(ECO_SKIP)]} {
+  puts $report "repair not run (ECO_SKIP), final views written unpatched"
+  set to_fix 0
+} elseif {!$to_fix} {
+  puts $report "nothing within the ECO's reach"
 }
 if {!$to_fix} {
-  if {![info exists ::env(ECO_FAILED)]} {
-    puts $report "nothing within the ECO's reach"
-  }
   close $report
   write_final
   file copy -force $build_dir/finish.spef $final_dir/$design.spef
@@ -167,7 +170,9 @@ set router_violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 lap "detailed route"
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# one filler pair for each Vt, so that every gap gets the implant of its neighbours
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 write_final

@@ -7,7 +7,9 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# one filler pair for each Vt, so that every gap gets the implant of its neighbours
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 lap "fill"
