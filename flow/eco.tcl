@@ -3,7 +3,7 @@ source flow/hold.tcl
 
 set final_dir $build_dir/final
 set reports $build_dir/reports
-file mkdir $reports
+file mkdir $reports $final_dir
 
 # The stage starts from the finished database every time, so that a second run
 # does not patch its own patch.
