@@ -140,8 +140,10 @@ proc tear_up {net} {
   return 0
 }
 
+# The net list is walked as a plain list: in this session dict for failed with
+# an unknown subcommand "fon" after the repairs.
 set torn 0
-dict for {name pins} [net_shapes $block] {
+foreach {name pins} [net_shapes $block] {
   if {![dict exists $kept $name] || [dict get $kept $name] ne $pins} {
     incr torn [tear_up [$block findNet $name]]
   }

@@ -61,17 +61,6 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "each reset asserts asynchronously and is released through reset_sync in its own domain"
 
-# unstitched scan ports
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs reach no flop until the chains are stitched after placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the chains are stitched after placement"
-
 # fields the RTL holds constant or leaves unread, as synthesized now
 [[allow]]
 what = "constant_output"
@@ -103,7 +92,7 @@ reason = "every read uses ARID 0, so RID carries nothing the slice needs"
 what = "constant_output"
 names = ["chi_txdat_flit[29]", "chi_txdat_flit[30]", "chi_txdat_flit[31]", "chi_txdat_flit[32]",
   "chi_txdat_flit[44]", "chi_txrsp_flit[23]", "chi_txrsp_flit[24]", "chi_txrsp_flit[25]",
-  "chi_txrsp_flit[26]", "chi_txrsp_flit[28]", "chi_txsnp_flit[15]", "chi_txsnp_flit[19]"]
+  "chi_txrsp_flit[26]", "chi_txrsp_flit[28]", "chi_txsnp_flit[19]"]
 reason = "opcode and resp bits that every flit the slice sends has in common (CompData, DataID 0 or 2, Comp or CompDBIDResp with resp I or UC, SnpShared, SnpUnique or SnpCleanInvalid)"
 
 [[allow]]
