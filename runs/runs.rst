@@ -122,4 +122,50 @@ ideal clocks before the tree, and hold at FF after it.
      - 40,204 (with macros)
      - `placed_timing <placed_timing.rst>`_
 
-The placed layout of run 6 is in placed.png.
+   * - A, clock tree and global route
+     - ff43e44 RTL, flow of 98d2c42
+     - global route stopped at extra iteration 25 of 50
+     - -508.4 after the tree
+     - -248.5
+     - +5.6 at SS, -2.8 at FF after the tree
+     - not finished
+     - not routed
+     - not recorded
+     - `gate_enables <gate_enables.rst>`_, `first_pass <first_pass.rst>`_
+
+   * - B, clock tree
+     - 7dac099
+     - clock tree
+     - -308.4 after the tree
+     - -21.0
+     - +8.4 at SS, -0.8 at FF
+     - not routed
+     - not routed
+     - 42,396 (with macros, after the tree)
+     - `gate_enables <gate_enables.rst>`_
+
+   * - C, first pass
+     - 0d84d3d RTL, later route and ECO stages
+     - final database; ECO still routing at landing
+     - -525.9
+     - -267.7
+     - -187.2 at SS, -203.4 at FF
+     - 0
+     - 5 router markers
+     - not recorded
+     - `first_pass <first_pass.rst>`_
+
+   * - D, frozen RTL
+     - b00b8e9 RTL, later route and ECO stages
+     - GDS (ECO skipped), whole sign-off
+     - -434.4
+     - -221.5
+     - -226.6 at SS, -151.2 at FF
+     - 0
+     - 4 router markers; kit deck clean
+     - 42,235 (with macros, final)
+     - `first_pass <first_pass.rst>`_
+
+The placed layout of run 6 is in placed.png, and the routed layout of run C
+in routed.png. From run C on, WNS and TNS are setup at SS on the final
+extracted parasitics, and hold is at both corners on the same.
