@@ -80,3 +80,96 @@ of the core at freeze. After the tree, sinks arrived at 698 to 739 ps at SS
 now on ``axi_wready`` into 257 enable multiplexers of the write-data pins,
 where run C had one clock gate at -225.9 ps. Global route ended without
 overflow; on its parasitics setup read -311.2 ps and hold -179.4 ps at SS.
+
+Run D was detail-routed at 6 threads in 81 minutes. The router's violations
+fell from 50,766 after the first pass to 449 after the fourth and to 4 at the
+end, all of one kind::
+
+    violation type: Metal Spacing
+      srcs: inst:u_req_pipe.u_tag0.u_macro net:u_req_pipe.tag_rdata\[64\]
+      bbox = (55.2960, 23.7600) - (55.3200, 23.8080) on Layer M4
+
+Each is the wire to ``rd_out[0]`` of a tag array, the pin nearest its bottom
+edge, against the obstruction of the array stacked directly below it. The tag
+arrays need a gap between them. Antenna check found nothing, and 1,662 mm of
+wire (M6 406 mm, M7 89 mm) and 1.40 million vias were laid.
+
+The final stage first stopped on DPL-0050 (no fillers found for LVTN),
+because only RVT fillers were offered, and the ECO stage on a missing output
+folder. With both fixed, extraction gave::
+
+    ss  setup wns    -434.4 ps  tns    -221494.6 ps  hold wns   -226.6 ps
+    ff  setup wns    -125.9 ps  tns       -964.0 ps  hold wns   -151.2 ps
+    ss  clk sinks 16047, latency 694 to 1032 ps, spread 338 ps
+    ff  clk sinks 16047, latency 419 to 650 ps, spread 231 ps
+
+The routed clock nets undo the balance that the tree had on placement
+estimates (41 ps of spread at SS), and the latest sinks are the AXI master's,
+in the 17 um east strip. Slew reached 929 ps against the 320 ps limit on
+placement buffers that drive routed wire, and 2,256 slew and capacitance
+checks failed. The sign-off below was run on this database as routed, with
+the ECO stage skipped (``ECO_SKIP=1``), so that it could finish within the
+session; run C took the ECO stage instead.
+
+Whole sign-off of run D
+-----------------------
+
+``signoff run signoff/slc_slice.toml --record`` ran on run D's final database
+and GDS, with the bench of commit 3303d33 and the configuration of that time.
+It passed lock, design, bench, coverage, mutants, size, equiv (the final
+netlist proved equal to the synthesized one), placement, macros, grid,
+parasitics, corners, drc, lvs, sdc, constrained and exceptions. Its misses,
+each now a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim, power, ir
+     - could not run: "the synth netlist lacks the RTL's ports chi_rxreq_flit,
+       ..." The netlists carry one port per bit (``splitnets -ports``).
+       Keeping bus ports broke the scan stitching, whose scripts match the
+       escaped bit names, so that change was taken back.
+   * - rtl
+     - ``chi_txrsp_flit[24]`` and 30 registers (``u_tracker.rsp_busy[*]`` and
+       others) differ from the RTL over random cycles, not yet traced
+   * - crossings
+     - ``rst_n`` reaches the enables of 17 clock gates, which are no
+       flip-flops (the raw pin in ``reset_hold``)
+   * - structure
+     - three ``[[allow]]`` names matched nothing in the stitched netlist, since
+       removed
+   * - slack
+     - setup -434.4 ps at SS (``hit_capture0`` to ``hit_beat_data``), hold
+       -226.6 ps at SS and -151.2 ps at FF, output setup -334.4 ps on
+       ``axi_wdata``
+   * - electrical
+     - 2,253 pins over the 320 ps slew limit at SS, worst 929 ps
+   * - clocks
+     - port registers up to 204.6 ps from the clock's mean arrival at SS (827
+       of 2,665), and 137.8 ps of clock slew at TT on 49 register clock pins
+   * - routing, goals, faults, record, levels
+     - not reported: the run was still tracing the routing when the work was
+       landed after 80 minutes, and the landing stopped it
+
+The project's own checks (``make checks``) on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan
+     - 16 of 16 chains, 16,056 of 16,056 scan flops shifted, 38 to 1,068 long
+   * - xprop (RTL, synthesized and final netlists)
+     - no unknown control output in 903 cycles
+   * - slvt
+     - 0% of 101,869 cells
+   * - skew
+     - 322.0 ps at SS, 220.2 ps at FF, 237.9 ps at TT over 16,034 sinks
+       (missed)
+   * - idle power
+     - 2.991 mW idle against 24.228 mW under the workload, 12.3%
+   * - utilization
+     - 53.2% (42,235 um2 on the trial core of 79,395 um2)
