@@ -474,7 +474,8 @@ north up that channel to a hub at the middle height of the taps, and a branch
 runs from the hub to each tap, first along the channel and then across, with a
 BUFx16f every 120 um at most. Every branch starts with its own buffer at the hub,
 so the hub drives short wires only. The last buffer of a branch is the tap
-buffer, which drives the tile's gates and its ungated registers. Trunk nets
+buffer, which drives the tile's gates and one buffer for its ungated
+registers. Trunk nets
 other than the tap nets get a rule of double spacing on M4 to M7, which keeps
 neighbours' coupling off them. The rule also doubles their width through global
 routing, but detailed routing takes the default width, because the vias of
@@ -485,7 +486,7 @@ Local trees and arrays
 ----------------------
 
 The tree builder builds a tree only on the nets that it is given: each tap net,
-each gated net and ``reg_clk``. The trunk stays as built. Leaf clusters hold at
+each ungated buffer's net, each gated net and ``reg_clk``. The trunk stays as built. Leaf clusters hold at
 most 20 sinks within 30 um, because leaf nets are routed on M2 and M3, which
 have twice the resistance of M5. The arrays' clock pins are taken off before the
 trees are built, since the builder would give them a tree of their own, and
@@ -503,10 +504,19 @@ the taps in about 150 to 250 ps at SS and the tile trees take up to about
 450 ps that was aimed for.
 
 Two rounds lift each tap's latest sink to the latest of all by a chain of
-BUFx12 ahead of its tap buffer. Rounds by gate and by leaf buffer then lift
+buffers ahead of its tap buffer. Rounds by gate and by leaf buffer then lift
 each group of sinks inside a tile, as the tree stage did before. Every chain
 stands ahead of its gate, so a gate's clock leads its registers by its own
-subtree only. The tap arrivals are measured again on the global routes, where
+subtree only. A tile's ungated buffer counts as a gate in these rounds, so its
+registers, which pass no gate and arrive about 140 ps early, get one chain
+ahead of it instead of one ahead of each leaf.
+
+The chains toggle ahead of the gates whether or not the slice is idle. They are
+built of BUFx2, whose delay of 19 to 23 ps a stage at SS is that of a BUFx12
+driving its like, for a quarter of the power. In run F, with chains of BUFx12
+ahead of every leaf of ungated registers, the 3,091 chain buffers took 3.3 mW
+while idle and 9.6 mW under the workload, and the idle power came to 24.2% of
+the workload's. The tap arrivals are measured again on the global routes, where
 the trunk's real layers and detours are known, and the tap chains are
 corrected there.
 
@@ -878,8 +888,10 @@ Margins
 
 Each stage repairs with a margin for what the later stages move. From the
 global routes of run E to its extracted layout, setup at SS moved by 39 ps
-(-131.7 to -170.9 ps) and hold at SS by 7 ps (-114.6 to -121.4 ps), so the
-global-route stage repairs setup with a margin of 40 ps and hold with 10 ps.
+(-131.7 to -170.9 ps) and hold at SS by 7 ps (-114.6 to -121.4 ps). In run F
+hold at FF moved by 16 ps on the array write-data inputs (+4.7 to -11.4 ps), so
+the global-route stage repairs setup with a margin of 40 ps and hold with
+20 ps.
 From the tree's placement estimates to the global routes of run F, hold on the
 array inputs moved by about 30 ps, so the tree stage repairs hold with a margin
 of 30 ps. Repair on the global routes is slow, and the tree stage's margin

@@ -1,3 +1,6 @@
+# delay cell of the balancing chains
+set chain_master_name BUFx2_ASAP7_75t_L
+
 proc clock_arrays {} {
   lmap inst [[ord::get_db_block] getInsts] {
     expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
@@ -21,7 +24,8 @@ proc nearest_gate {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]
+        || [string match clk_free_* [$driver getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
@@ -47,7 +51,7 @@ proc sink_groups {clock arrays level} {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set gate [nearest_gate [$iterm getNet]]
     if {$level eq "gate" && $gate ne "" && ![dict exists $parents $gate]} {
-      set point [$gate findITerm CLK]
+      set point [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]]
     } else {
       set point $iterm
       set net [$iterm getNet]

@@ -147,8 +147,8 @@ lap "clock gates by tile"
 # A spine runs north from the clk pin up the nearest pin channel to a hub at
 # the centre of the taps, and a branch of repeaters runs from the hub to each
 # tap, first along the channel and then across. The tap buffer drives the gates
-# and the ungated registers of its tile. The trunk nets get double width and
-# spacing on M4 to M7.
+# of its tile and a buffer for its ungated registers. The trunk nets get double
+# width and spacing on M4 to M7.
 set trunk_step [expr {120.0 * $dbu}]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set clock_net [[$block findBTerm clk] getNet]
@@ -201,6 +201,14 @@ dict for {tile point} $taps {
   set tap_net [trunk_chain $hub_net [list $hub_x $hub_y] $point clk_tap$tile]
   dict set tap_nets $tile $tap_net
 }
+
+# ungated sinks by tile
+# The gates hang on the tap net, and the registers that no gate stops hang on a
+# buffer of their own below it. The gate rounds treat that buffer as a gate, so
+# the lift that ungated registers need against the gated branches is one chain
+# ahead of it, instead of one chain ahead of every leaf, which toggled whether
+# or not the slice was idle.
+set ungated {}
 foreach iterm $root_loads {
   set inst [$iterm getInst]
   if {[dict exists $tile_of [$inst getName]]} {
@@ -208,7 +216,25 @@ foreach iterm $root_loads {
   } else {
     set tile [nearest_tile $tiles {*}[instance_centre $inst]]
   }
-  $iterm connect [dict get $tap_nets $tile]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect [dict get $tap_nets $tile]
+  } else {
+    dict lappend ungated $tile $iterm
+  }
+}
+set ungated_nets {}
+dict for {tile iterms} $ungated {
+  set buffer [odb::dbInst_create $block $trunk_master clk_free_$tile]
+  $buffer setLocation {*}[load_centre $iterms]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [dict get $tap_nets $tile]
+  set net [odb::dbNet_create $block clk_free_net_$tile]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend ungated_nets $net
 }
 create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach net $trunk_nets {
@@ -216,7 +242,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
-puts "trunk: [dict size $taps] taps, $trunk_buffers buffers, hub at [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}] um"
+puts "trunk: [dict size $taps] taps, $trunk_buffers buffers, [dict size $ungated] ungated roots, hub at [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}] um"
 detailed_placement
 lap "trunk"
 
@@ -242,6 +268,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets $net
   }
 }
+lappend tree_nets {*}$ungated_nets
 lappend tree_nets [[$block findBTerm reg_clk] getNet]
 
 # Dummy loads are left out: the tree builder finds no LEF master for the
@@ -340,7 +367,10 @@ sta::find_timing
 report_clock_spread stdout
 lap "array clock buffers"
 
-set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Chains are of BUFx2, which costs a quarter of the power of a BUFx12 for the
+# same delay, and scales over the corners as the tree's buffers do. Run F's
+# chains of BUFx12 took 3.3 mW while idle and 9.6 mW under the workload.
+set balance_master [[ord::get_db] findMaster $chain_master_name]
 set balance_log {}
 # taps balanced
 # Each tap's latest sink is lifted to the latest of all by a chain ahead of its
@@ -397,7 +427,7 @@ lap "balance taps"
 # and two rounds by leaf buffer lift each leaf's mean to the same target. The
 # chains below a unit gate stop with it when the unit is idle.
 
-# One BUFx12 driving the next adds 20 to 24 ps at SS. Every round but the last
+# One BUFx2 driving the next adds 19 to 23 ps at SS. Every round but the last
 # counts 24 and rounds down, so that no sink overshoots. The target stays the
 # one the gate rounds found, because a target taken afresh follows the last
 # round's overshoot upwards. Each round measures a legal placement, since

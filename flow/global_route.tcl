@@ -158,9 +158,10 @@ estimate_parasitics -global_routing
 
 # margins on route parasitics
 # From the global routes of run E to its extracted layout, setup moved by
-# 39 ps (-131.7 to -170.9 ps) and hold at SS by 7 ps (-114.6 to -121.4 ps).
+# 39 ps (-131.7 to -170.9 ps). Hold at FF moved by 16 ps in run F (+4.7 to
+# -11.4 ps, on array write-data inputs), more than the 7 ps at SS of run E.
 set route_setup_margin 40
-set route_hold_margin 10
+set route_hold_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_iterations 200
 global_route -start_incremental
 detailed_placement
@@ -185,13 +186,13 @@ lap "hold repair"
 # taps corrected on the global routes
 # The taps were balanced on estimates with one wire RC for every clock net. On
 # the routes each tap's mean arrival is measured again, and a tap that is a
-# whole stage early gets more BUFx12 ahead of its tap buffer, which is routed
+# whole stage early gets a longer chain ahead of its tap buffer, which is routed
 # incrementally. The mean is taken, not the latest sink: in run F the latest
 # sinks were single arrays, and lifting every tap to them widened the spread at
 # FF from 38 to 52 ps, since a chain of cells scales with the corner and wire
 # does not. The correction comes after the repairs, because the resizer stops
 # on EST-0104 after an incremental route of changes made by script.
-set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set chain_master [[ord::get_db] findMaster $chain_master_name]
 set arrivals [tap_arrivals]
 set latest [tcl::mathfunc::max {*}[lmap {tile entry} $arrivals {lindex $entry 4}]]
 set added 0
