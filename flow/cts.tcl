@@ -256,10 +256,12 @@ foreach inst $arrays {
   $pin disconnect
 }
 
-# trees below the taps and the gates
-# Only the listed nets get a tree: the tap nets, every gated net and the
-# register clock. The trunk above the taps stays as built.
-set tree_nets [dict values $tap_nets]
+# trees below the gates
+# Only the listed nets get a tree: every gated net, the ungated buffers' nets
+# and the register clock. The trunk stays as built, and each tap buffer drives
+# its tile's gates and ungated buffer directly, because a tree on the tap net
+# toggles while the slice is idle.
+set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]

@@ -34,10 +34,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# arrays: their M4 supply pins meet the M5 straps that cross them
-define_pdn_grid -name arrays -macro -cells $macro_masters -voltage_domains CORE \
+# data and filter arrays: their M4 supply pins meet the M5 straps that cross them
+define_pdn_grid -name arrays -macro -cells fakeram7_256x256 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid arrays -layers {M4 M5}
+
+# tag arrays
+# Only one or two core straps of each net cross a tag array, which dropped twice as much as a data
+# array through those few M4 to M5 vias. Each tag array gets its own M5 straps at a fifth of the pitch.
+define_pdn_grid -name tag_arrays -macro -cells fakeram7_128x64 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid tag_arrays -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch(tag_arrays) -offset 0.6
+add_pdn_connect -grid tag_arrays -layers {M4 M5}
+add_pdn_connect -grid tag_arrays -layers {M5 M6}
 
 pdngen
 

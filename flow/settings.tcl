@@ -193,6 +193,7 @@ set strap_pitch(M6) 10.8
 set strap_pitch(M7) 21.6
 set strap_pitch(M8) 27.0
 set strap_pitch(M9) 27.0
+set strap_pitch(tag_arrays) 2.16
 
 # placement and repair
 set placement_density 0.62

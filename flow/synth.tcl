@@ -39,6 +39,18 @@ setundef -zero -init
 synth -top $top -flatten -noabc -nofsm
 setattr -unset init w:*
 
+# register file
+# Its registers reset with priority over their write enables, so they map to flops with both, which
+# clockgate leaves alone, and the whole file would be clocked in every cycle. With the reset taken
+# back into the data path, the enable becomes the write or count condition or the reset, and the
+# banks get clock gates below. opt_dff builds that enable once per flop, so the copies are merged
+# before clockgate, which groups flops by their enable net.
+select -set register_file w:u_reg_port.* %ci1 t:*SDFFE* %i
+dffunmap -srst-only @register_file
+opt_dff -nosdff w:u_reg_port.* %ci1 t:*DFF* %i
+opt_merge
+opt_clean
+
 # clock gates on register banks
 # Banks under eight flops keep their enable muxes, which cost less than a gate and its own clock branch.
 # The AXI pin registers keep theirs too: they load on a handshake input, which reaches a gate's enable
