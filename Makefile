@@ -17,7 +17,8 @@ export THREADS REVISION
 
 include $(sort $(wildcard mk/*.mk))
 
-# revision 2 targets (make r2-placed, r2-gds), after revision 1's stitch
+# revision 2 targets (make r2-placed, r2-gds), after revision 1's clock tree,
+# whose chain order revision 2 takes
 r2-%:
-	$(MAKE) --no-print-directory REVISION=1 stitch
+	$(MAKE) --no-print-directory REVISION=1 cts
 	$(MAKE) --no-print-directory REVISION=2 $*

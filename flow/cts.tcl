@@ -479,14 +479,21 @@ detailed_placement
 connect_supplies
 
 # scan chains by leaf
+# Revision 2 was stitched before placement in the order that revision 1 takes
+# here, which it keeps, because the frozen logic check compares every scan
+# input with revision 1's.
 set reports $build_dir/reports
 file mkdir $reports
-set chain_report [open $reports/scan_chains_cts.txt w]
-reorder_chains 25 $chain_report
-close $chain_report
-detailed_placement
-connect_supplies
-lap "scan chains by leaf"
+if {$revision == 1} {
+  set chain_report [open $reports/scan_chains_cts.txt w]
+  set chain_listing [open $reports/scan_chains.list w]
+  reorder_chains 25 $chain_report $chain_listing
+  close $chain_listing
+  close $chain_report
+  detailed_placement
+  connect_supplies
+  lap "scan chains by leaf"
+}
 
 # scan_en delayed at its root
 # In shift, scan_en counts from the clock's mean arrival and must reach every

@@ -162,7 +162,7 @@ set core_top [[$block getCoreArea] yMax]
 set reports [file dirname $stitch_output]/reports
 file mkdir $reports
 set report [open $reports/scan_chains.txt w]
-set listing [open $reports/scan_chains.list w]
+set listing [open $reports/scan_chains_stitch.list w]
 puts $report [format "%-6s %-8s %7s %9s %8s  %s" chain domain length inverts wire_um "first and last flop"]
 set index 0
 foreach chain $chains {

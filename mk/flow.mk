@@ -15,9 +15,10 @@ sdc_files := $(sort $(wildcard constraints/*.sdc))
 synth_hash := $(call digest,design.json $(rtl_files) flow/synth.tcl)
 
 # Revision 2 has no synthesis of its own. Its stages follow the content of
-# revision 1's netlist, and its chains revision 1's listing. Both must be
-# current before this file is read, since the hashes are taken here, so
-# make r2-placed runs revision 1 up to its stitch first.
+# revision 1's netlist, and its chains revision 1's listing, which revision 1's
+# tree stage writes once it has reordered them. Both must be current before
+# this file is read, since the hashes are taken here, so make r2-placed runs
+# revision 1 up to its tree first.
 frozen_netlist := build/$(DESIGN)/synth/$(DESIGN).v
 scan_order := build/$(DESIGN)/reports/scan_chains.list
 pdn_inputs := flow/settings.tcl flow/pdn.tcl
