@@ -15,7 +15,9 @@ count, the AXI pin registers left without clock gates, and the outline at
 freeze. That read found the RTL sound in every case it worked through, and
 the faults below are in the documents. Findings R24 to R29 came from a read of
 the clock distribution by tiles, the trunk and the cloned gates, before its
-first routed run.
+first routed run. Findings R30 to R36 came from a read of the plan after run F,
+with the ungated registers on one buffer a tile, the balancing chains of BUFx2
+and revision 2's build.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +294,67 @@ first routed run.
        buffer, in place of a leaf buffer; the plan says so. Where a gate drives
        only its array, the gate feeds the buffer and the gate rounds lift it.
      - run F, ``reports/cts.rpt`` array clock buffers
+   * - R30
+     - The plan aims for a spread of 60 ps on the global routes, but run E's
+       extraction added 47 ps, which would end at 107 ps against the 80 ps
+       limit.
+     - High
+     - The 47 ps came from the earlier tree, whose leaves were balanced for
+       M5 and routed on M2 and M3. The shift of the tile structure is
+       measured on its own routed runs: run G moved from 50 to 67 ps at SS
+       and from 38 to 59 ps at FF between its global routes and extraction.
+     - run G final report; ``make checks`` skew on run H
+   * - R31
+     - Yosys clock gates below the unit gates take the RTL's own enables,
+       some of which are cycle 1 decisions (a tracker allocation). Cloned at
+       the head of a tile tree, such a gate sees its clock one subtree early,
+       and its enable path has that much less time.
+     - High
+     - No structural fix. The enable pins of every clock gate are timed
+       endpoints at each stage and in the sign-off, and are repaired with
+       the rest.
+     - sign-off slack, setup at SS in func
+   * - R32
+     - Nothing in the plan shows that idle power reaches 15%. The trunk, the
+       trees on the tap nets, the ungated registers and the chains ahead of
+       the gates all toggle while idle.
+     - High
+     - Run G's estimate after the tree was 18.1%. The tap nets now get no
+       tree, and the register file, whose 454 flops reset with priority over
+       their writes and were clocked every cycle, is moved below clock gates
+       in synthesis.
+     - ``runs/idle_power.rst``; ``make checks`` idle power on run H
+   * - R33
+     - Revision 2 was stitched from revision 1's listing as stitched, but
+       revision 1's tree stage relinks every chain by leaf, so revision 1's
+       final netlist has other scan inputs and revision 2's frozen logic
+       check fails.
+     - High
+     - Revision 1's tree stage writes the listing after its reorder, and
+       revision 2's tree stage keeps the listed order.
+     - sign-off of ``slc_slice_r2``, frozen logic
+   * - R34
+     - Chains are sized from SS arrivals only. At FF a chain of BUFx2 scales
+       differently from the trunk and the tile trees, so the FF spread is left
+       to chance.
+     - Medium
+     - The skew limit is checked at SS, TT and FF. Run G's extracted spread
+       was 59 ps at FF, against 67 ps at SS.
+     - ``make checks`` skew at each corner
+   * - R35
+     - The hold margins are derived from the shift of the worst slack, but
+       single endpoints moved further than the worst slack did.
+     - Medium
+     - The ECO stage repairs hold at SS and FF on the extracted parasitics,
+       which catches the endpoints that moved further than the margin.
+     - ``reports/eco.rpt``; sign-off slack, hold
+   * - R36
+     - In shift, ``scan_en`` reaches the SE pins of the ``reg_clk`` flops,
+       and nothing in the plan shows that hold is checked there.
+     - Low
+     - The exceptions in ``constraints/`` name registers, not clocks, so the
+       paths from ``scan_en`` to every SE pin are timed with hold in shift.
+     - sign-off slack in shift
 
 The outline at 50% and 56%, the pin counts and pitch, the port budgets, cycles
 2 to 5 with 80 ps skew, routing over the macros on M6, idle power, leakage at

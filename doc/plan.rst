@@ -394,7 +394,8 @@ tree is built, every chain keeps its flip-flops and ports but is linked again
 leaf buffer by leaf buffer. Nearly every shift path then runs between
 flip-flops that share their clock down to the leaf, and meets hold without
 delay cells. A hop longer than 25 um is driven through a buffer beside the
-launching flip-flop, because every QN also drives functional logic.
+launching flip-flop, because every QN also drives functional logic. Revision 2
+keeps revision 1's order (see Revision 2).
 
 
 Power and clock gating
@@ -420,9 +421,14 @@ outbound credit that arrives while that gate is closed is held for a cycle in a
 register of its own, and the AXI master counts the bursts and writes that
 memory still owes, so that R and B beats find its gate open. Reset opens every
 gate through a ``reset_sync`` of the gates' own, which asserts with ``rst_n``,
-and a register keeps each gate open until two cycles after release. Apart from these few registers, only the reset and register
-logic run ungated. Register banks below the unit gates get Yosys clock gates on
-their enables.
+and a register keeps each gate open until two cycles after release. Apart from these few registers, only the reset logic
+and the register port's handshake run ungated. Register banks below the unit
+gates get Yosys clock gates on their enables, and so does the register file.
+Its registers reset with priority over their writes, which would leave them
+on flops with both a reset and an enable that Yosys does not gate, so
+synthesis moves the reset into the data path first. The 454 register-file
+flops that were clocked in every cycle then sit below 32 gates, and only the
+four node IDs (banks of seven) keep their enable muxes.
 
 At most 35% of the cells may be SLVT. The macros have no power model, so the IR
 analysis takes the stated estimates of 5 mW for each fakeram7_256x256 and
@@ -485,8 +491,11 @@ run F and the router could not mend them.
 Local trees and arrays
 ----------------------
 
-The tree builder builds a tree only on the nets that it is given: each tap net,
-each ungated buffer's net, each gated net and ``reg_clk``. The trunk stays as built. Leaf clusters hold at
+The tree builder builds a tree only on the nets that it is given: each gated
+net, each ungated buffer's net and ``reg_clk``. The trunk stays as built, and
+each tap buffer drives its tile's gates and its ungated buffer over one net,
+because a tree on that net would toggle while the slice is idle. A tap net has
+two to nine loads in revision 1. Leaf clusters hold at
 most 20 sinks within 30 um, because leaf nets are routed on M2 and M3, which
 have twice the resistance of M5. The arrays' clock pins are taken off before the
 trees are built, since the builder would give them a tree of their own, and
@@ -500,8 +509,8 @@ Balancing
 Trees below different taps and gates differ in depth, and the deepest tiles
 hold the tracker, whose sinks pass two levels of clock gates. The trunk reaches
 the taps in about 150 to 250 ps at SS and the tile trees take up to about
-330 ps more, so the insertion delay comes to about 550 ps at SS, above the
-450 ps that was aimed for.
+330 ps more, so the insertion delay comes to about 500 to 550 ps at SS, above
+the 450 ps that was aimed for.
 
 Two rounds lift each tap's latest sink to the latest of all by a chain of
 buffers ahead of its tap buffer. Rounds by gate and by leaf buffer then lift
@@ -509,16 +518,17 @@ each group of sinks inside a tile, as the tree stage did before. Every chain
 stands ahead of its gate, so a gate's clock leads its registers by its own
 subtree only. A tile's ungated buffer counts as a gate in these rounds, so its
 registers, which pass no gate and arrive about 140 ps early, get one chain
-ahead of it instead of one ahead of each leaf.
+ahead of it instead of one ahead of each leaf. The tap arrivals are measured
+again on the global routes, where the trunk's real layers and detours are
+known, and the tap chains are corrected there.
 
-The chains toggle ahead of the gates whether or not the slice is idle. They are
-built of BUFx2, whose delay of 19 to 23 ps a stage at SS is that of a BUFx12
-driving its like, for a quarter of the power. In run F, with chains of BUFx12
-ahead of every leaf of ungated registers, the 3,091 chain buffers took 3.3 mW
-while idle and 9.6 mW under the workload, and the idle power came to 24.2% of
-the workload's. The tap arrivals are measured again on the global routes, where
-the trunk's real layers and detours are known, and the tap chains are
-corrected there.
+Chains ahead of a gate toggle whether or not the slice is idle. Every chain is
+therefore built of BUFx2, whose delay of 19 to 23 ps a stage at SS is that of a
+BUFx12 driving its like, for about a quarter of the power. In run F, with
+chains of BUFx12 ahead of every leaf of ungated registers and trees on the tap
+nets, the 3,091 chain buffers took 3.3 mW while idle and 9.6 mW under the
+workload, and the idle power came to 24.2% of the workload's
+(``runs/idle_power.rst``).
 
 Skew is taken as the spread of the rising arrivals at SS, TT and FF over every
 register and array clock pin, clock gates left out, on the extracted layout.
@@ -709,7 +719,7 @@ stage of revision 2 copies revision 1's netlist
 (``build/slc_slice/synth/slc_slice.v``) and never runs Yosys, and the stage
 hashes of revision 2 follow the content of that netlist. ``make r2-TARGET``
 (for example ``make r2-placed`` or ``make r2-gds``) runs revision 1 up to its
-stitched placement and then TARGET for revision 2. ``make REVISION=2 TARGET``
+clock tree and then TARGET for revision 2. ``make REVISION=2 TARGET``
 stops when revision 1's netlist is missing or older than the RTL, or when its
 chain listing is missing.
 
@@ -734,11 +744,13 @@ revision 2's placement would change the scan input of nearly every flop.
 Revision 2 therefore reads revision 1's chain listing
 (``build/slc_slice/reports/scan_chains.list``) in place of ordering the flops
 by location, and the stitch stops if the listing does not hold every scan flop
-in its own clock domain. Because the order is known before placement, the
-chains of revision 2 are stitched on the grid database, ahead of global
-placement, so that the placer keeps the flops of a chain close together.
-Stitched after placement instead, revision 1's order ran back and forth across
-the shorter core.
+in its own clock domain. Revision 1's tree stage writes that listing after it
+has linked each chain again by leaf, which is the order of its final netlist,
+and the tree stage of revision 2 keeps the order as stitched. Because the
+order is known before placement, the chains of revision 2 are stitched on the
+grid database, ahead of global placement, so that the placer keeps the flops
+of a chain close together. Stitched after placement instead, revision 1's
+order ran back and forth across the shorter core.
 
 
 Budgets
@@ -821,9 +833,13 @@ The limit is 2% of 0.7 V, that is 14 mV on each rail. The slice is one level,
 so the whole 14 mV is its own. The TT estimate is about 25 mW of standard-cell
 power under the workload and 51 mW for the macros (nine at 5 mW and four at
 1.5 mW), or 76 mW and about 109 mA. The resistance from the supply straps to the
-worst point of either rail must therefore stay below about 0.13 ohm. The drop
-inside the macros cannot be checked, because the M5 to M7 strap pitch over them
-is not fixed yet.
+worst point of either rail must therefore stay below about 0.13 ohm.
+
+The macros' M4 supply pins are reached by M5 straps. Over a data or filter
+array the core's straps at 10.8 um give three of each net. A tag array is only
+16.7 um wide, so the core pitch gave it one or two, and run F's worst drop
+(18.4 mV) stood at a tag array. Each tag array therefore has M5 straps of its
+own every 2.16 um, which gives it 224 vias to its pins on each net.
 
 Timing
 ------

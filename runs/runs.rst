@@ -222,6 +222,29 @@ ideal clocks before the tree, and hold at FF after it.
      - 40,233 (with macros, placed)
      - `revision2 <revision2.rst>`_
 
+   * - G, ungated buffers and BUFx2 chains
+     - e766c13
+     - final database, ECO routing when the machine was replaced; databases
+       and logs lost
+     - -105.4
+     - -11.8
+     - +11.3 at SS, -0.2 at FF
+     - 0
+     - 0 router violations
+     - not recorded
+     - `idle_power <idle_power.rst>`_
+
+   * - G, revision 2
+     - e766c13
+     - global route
+     - -133.4 on the global routes
+     - -27.1
+     - +20.3 at SS, +19.5 at FF on the global routes
+     - 0
+     - not routed
+     - not recorded
+     - `idle_power <idle_power.rst>`_
+
 The placed layout of run 6 is in placed.png, and the routed layout of run C
 in routed.png. From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output

@@ -1,0 +1,102 @@
+Idle power of the tile clock distribution
+=========================================
+
+Run F's idle-power check read 6.208 mW of standard-cell power with the clocks
+running and no requests, against 25.702 mW under the sustained workload, so
+24.2% against the limit of 15% (``clock_tiles.rst``). Run G (commit e766c13)
+changed the clock tree stage so that less of the network toggles while the
+slice is idle. Run H (synthesis and grid of fad4fcd, flow of 0aa3b7a) takes
+the tap nets out of the tree builder's list and moves the register file below
+clock gates.
+
+Cause
+-----
+
+The power of every instance was read with the check's own activity files on
+run F's final netlist and parasitics at TT (``report_power``'s per-instance
+figures, summed by the kind of cell)::
+
+    kind                        cells   idle (mW)   workload (mW)
+    balancing chains (BUFx12)    3091     3.287         9.584
+    tree buffers                 2523     1.345         6.464
+    flip-flops                  16332     0.729         5.264
+    trunk                          44     0.539         0.539
+    tap chains                     24     0.163         0.163
+    logic                       76531     0.101         3.211
+
+Of the 770 chain buffers that toggled while idle, 663 stood in 107 chains ahead
+of the leaf buffers of ungated registers (2.6 mW). Those registers hang on the
+tap nets, so they arrive about 140 ps before the registers below a gate and its
+subtree, and each of their leaves was lifted by a chain of its own. The other
+107 stood ahead of unit gates. A BUFx12 driving its like toggles about 4 uW
+at 937.5 MHz.
+
+Fix in run G
+------------
+
+* The ungated registers of a tile hang on one buffer below its tap, which the
+  gate rounds treat as a gate, so that their lift is one chain ahead of that
+  buffer (six tiles hold ungated registers).
+* Every chain is built of BUFx2, whose stage delay of 19 to 23 ps at SS
+  matches a BUFx12 driving its like, for about a quarter of the power.
+* Hold at FF moved 16 ps from the global routes to extraction in run F, so the
+  global-route hold margin goes from 10 to 20 ps (plan, Margins).
+
+Early estimate
+--------------
+
+The check was run on run G's tree stage database of revision 2, with
+parasitics estimated from placement, to judge the fix before routing::
+
+    power idle standard_cells 3.167 mW (clock 2.342, sequential 0.729, combinational 0.097)
+    power workload standard_cells 17.513 mW (clock 9.307, sequential 5.230, combinational 2.978)
+    idle_power 3.167 mW, workload 17.513 mW, ratio 18.1% limit 15% fail
+
+Idle power fell by half, and the workload's by a third, because the chains
+below the gates cost less too. What still toggles while idle, by the same
+reading::
+
+    trunk (43 BUFx16f)                          0.546 mW
+    clock pins of the 471 ungated registers     0.542 mW
+    trees below the ungated buffers (49)        0.536 mW
+    trees on the tap nets (48)                  0.507 mW
+    chains ahead of gates and ungated buffers   0.301 mW
+    gated leaves opened during reset            0.119 mW
+
+A trial on revision 1 (``make cts`` of commit e766c13 with the tap nets left
+out of the tree builder's list, so that each tap buffer drives its tile's
+gates and ungated buffer directly) read 2.776 mW against 17.338 mW, 16.0%,
+with the insertion delay 45 ps shorter (484 to 524 ps at SS) and setup after
+the tree at -123.2 ps against -131.9 ps.
+
+Of the 471 ungated registers, 454 are the register file's partition masks,
+event counters and node IDs. Their reset takes priority over the write, so
+Yosys maps them to flops with a synchronous reset and an enable, which
+``clockgate`` does not gate. Synthesis now takes the reset back into the data
+path for the register file alone (``dffunmap -srst-only``), merges the enables
+that ``opt_dff`` then builds once per flop, and the file gets 32 clock gates
+(194 in all, against 162). Only the node IDs, in banks of seven, stay ungated.
+
+Run G to its final database
+---------------------------
+
+Run G built revision 1 through detailed routing and extraction, and revision
+2 through global routing, before the machine that held both was replaced. The
+figures below were read from the stage logs at the time. The databases and
+logs are gone, and neither revision of run G reached sign-off::
+
+    stage              setup WNS, TNS (SS)   hold SS, FF     spread SS, FF
+    rev 1 tree         -131.9 ps              -26.9 ps        37, 31 ps
+    rev 1 global route -108.4, -8.4 ns       +25.9, +8.8 ps   50, 38 ps
+    rev 1 final        -105.4, -11.8 ns      +11.3, -0.2 ps   67, 59 ps
+    rev 2 tree                                                36, 32 ps
+    rev 2 global route -133.4, -27.1 ns      +20.3, +19.5 ps  56, 35 ps
+
+Revision 1 routed with no violation in 4,274 s, with 640 hold cells added on
+the global routes. The extracted spread fell from run F's 109 ps at SS and
+72 ps at FF to 67 and 59 ps. Its ECO stage had repaired setup to -83.7 ps
+(80 buffers from repair_design, 8 hold cells, 106 cells added and 328 resized)
+and was routing again when the run ended. The worst setup path stayed in
+cycle 1, from ``u_req_pipe.s1_req[29]`` to the tag row address (data path
+about 1,077 ps). Extraction moved the spread by 17 ps at SS and 21 ps at FF,
+against the 47 ps of run E's tree.
