@@ -16,6 +16,14 @@ checks-selftest:
 	$(MAKE) --no-print-directory check-pins-selftest || status=1; \
 	exit $$status
 
+# idle power judged before routing, on the tree or global-route database with
+# placement parasitics (make early-power EARLY_STAGE=global_route)
+EARLY_STAGE ?= cts
+.PHONY: early-power
+early-power:
+	EARLY_DB=$(BUILD)/$(EARLY_STAGE).odb EARLY_OUT=$(BUILD)/early_$(EARLY_STAGE) $(OPENROAD) scripts/early_views.tcl
+	scripts/check_power.py --final $(BUILD)/early_$(EARLY_STAGE) --work $(BUILD)/early_$(EARLY_STAGE)/power
+
 # pins kept between the revisions, on the final databases unless PIN_DB names
 # another stage (make check-pins PIN_DB=floorplan.odb)
 PIN_DB ?= final/$(DESIGN).odb

@@ -100,3 +100,36 @@ and was routing again when the run ended. The worst setup path stayed in
 cycle 1, from ``u_req_pipe.s1_req[29]`` to the tag row address (data path
 about 1,077 ps). Extraction moved the spread by 17 ps at SS and 21 ps at FF,
 against the 47 ps of run E's tree.
+
+Run H
+-----
+
+Run H builds both revisions from an empty build folder with three changes
+against run G: the tap nets get no tree, the register file is gated in
+synthesis, and the tag arrays have M5 straps of their own (plan, IR drop).
+Synthesis gives 194 clock gates and 79,437 cells. The idle-power check was run
+before routing on the tree and global-route databases of revision 1, with
+parasitics from placement (``make early-power``)::
+
+    stage          idle (mW)   workload (mW)   ratio
+    tree             1.999        15.514       12.9%
+    global route     2.001        15.624       12.8%
+
+Of the idle power, 1.618 mW is clock, 0.285 mW sequential and 0.097 mW
+combinational, against 2.342, 0.729 and 0.097 mW in run G's estimate.
+
+The tree itself came out as run G's (spread 38 ps at SS and 36 ps at FF,
+insertion 489 to 528 ps at SS), but its hold repair, with the margin of 30 ps,
+found 13,621 endpoints below the margin and inserted 14,182 hold buffers, where
+run F's revision 2 needed 1,570. Every unit had some (3,930 in the line
+buffers, 2,331 in the tracker, 1,868 in the CHI link). The worst before repair
+were the CHI input registers at -63.6 ps, whose input delay counts from a
+register near the mean arrival, so that the early launch and late capture
+differ by the 5% derate on about 480 ps of clock path with no common part.
+The cause of the rise against run F was not found in this run.
+
+On the global routes of revision 1 (2,664 s, overflow 0 after extra
+iterations, 25.2% usage), before the repairs the spread was 58 ps at SS and
+45 ps at FF. After them, setup was -119.5 ps (TNS -8.8 ns), worst at the AXI
+AW pin registers (``axi_awready`` into ``axi_awaddr``), and hold +27.9 ps at
+SS and +16.3 ps at FF, with 886 more hold buffers.
