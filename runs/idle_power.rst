@@ -128,7 +128,7 @@ register near the mean arrival, so that the early launch and late capture
 differ by the 5% derate on about 480 ps of clock path with no common part.
 The cause of the rise against run F was not found in this run.
 
-On the global routes of revision 1 (2,664 s, overflow 0 after extra
+On the global routes of revision 1 (3,597 s, overflow 0 after extra
 iterations, 25.2% usage), before the repairs the spread was 58 ps at SS and
 45 ps at FF. After them, setup was -119.5 ps (TNS -8.8 ns), worst at the AXI
 AW pin registers (``axi_awready`` into ``axi_awaddr``), and hold +27.9 ps at
