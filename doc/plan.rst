@@ -949,7 +949,8 @@ The slice is sized from its synthesized netlist. ``make synth`` on commit
 5133b9b, with ``TRACKER_ENTRIES`` at 24, gives 79,836 standard cells with
 10,982 um2 of cell area, and 16,332 of the cells are flip-flops. Run E, built
 from commit 7a9642d before the W output stage and the restored bus ports, had
-78,999 cells and 16,068 flip-flops.
+78,999 cells and 16,068 flip-flops. With the register file on clock gates
+(commit fad4fcd), synthesis gives 79,437 cells, 194 clock gates among them.
 
 Only the flip-flops of the flat netlist keep the instance name of their unit.
 The cells of each unit are therefore counted in a second synthesis that keeps

@@ -133,3 +133,26 @@ iterations, 25.2% usage), before the repairs the spread was 58 ps at SS and
 45 ps at FF. After them, setup was -119.5 ps (TNS -8.8 ns), worst at the AXI
 AW pin registers (``axi_awready`` into ``axi_awaddr``), and hold +27.9 ps at
 SS and +16.3 ps at FF, with 886 more hold buffers.
+
+Run H to GDS
+------------
+
+Revision 1 routed in 4,980 s with no violation (51,330 after the first
+iteration, 10,725 after the second), extraction took 341 s and the ECO stage
+3,031 s, most of it in its detailed route. The figures are from the flow's
+reports (``reports/final.rpt`` and ``reports/eco.rpt``)::
+
+    stage           setup WNS, TNS (SS)     hold SS, FF       spread SS, FF
+    global route    -119.5 ps, -8.8 ns      +27.9, +16.3 ps   58, 45 ps (before repair)
+    extracted       -187.3 ps, -14.7 ns     +18.4, -1.7 ps    73, 62 ps
+    after the ECO   -196.2 ps, -16.6 ns     +18.0, +0.9 ps    72, 61 ps
+
+The worst path on the extracted layout is ``axi_awready`` into the AW pin
+registers (``u_axi_master.axi_awaddr``). Its data path grew from 461 ps on the
+global routes to 488 ps, through a buffer tree of BUFx12f at 65 to 77 ps a
+stage that carries the ready to every AW pin register along the east edge, and
+it starts 590 ps after a reference register in the CHI link whose clock
+(499 ps at SS) is derated late, while the AW pin registers are clocked about
+40 ps earlier and derated early. The ECO
+stage repaired hold at FF (-1.7 to +0.9 ps) and slew (17 pins to 1) with 115
+cells added and 334 resized, and its new routes cost 9 ps of setup.

@@ -245,7 +245,18 @@ ideal clocks before the tree, and hold at FF after it.
      - not recorded
      - `idle_power <idle_power.rst>`_
 
-The placed layout of run 6 is in placed.png, and the routed layout of run C
-in routed.png. From run C on, WNS and TNS are setup at SS on the final
+   * - H, register file gated, tap nets without trees
+     - 0aa3b7a
+     - GDS with the ECO stage, views, whole sign-off
+     - -196.2
+     - -16.6
+     - +18.0 at SS, +0.9 at FF
+     - 0
+     - 0 router violations
+     - 42,857 (with macros, final)
+     - `idle_power <idle_power.rst>`_
+
+The placed layout of run 6 is in placed.png, and the routed layout of
+revision 1 from run H in routed.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
 stage and AW slots rows give setup at placement and after the tree.
