@@ -11,9 +11,9 @@ each port is specified in `Slice interface <interface.rst>`_, and the
 floorplan and budgets are derived in `Merrittite-SLC slice design
 <plan.rst>`_.
 
-The block is not signed off. Run F is its latest build to GDS
-(``runs/clock_tiles.rst``), and every figure below names the run that measured
-it.
+The block is not signed off. Run H is its latest build to GDS of both
+revisions (``runs/idle_power.rst``), and every figure below names the run that
+measured it.
 
 
 Clocks
@@ -191,10 +191,10 @@ Static IR drop is limited to 2% of the supply on each rail, which is 14 mV at
 0.7 V. The slice is one level, so it uses the whole 2% itself, counted from
 its own supply straps. In the chip the parent's drop to those
 straps adds to the slice's drop, so the chip's budget must cover both, or the
-slice must be signed off again with a smaller share. The sign-off of run F
-measured 2.63% on VDD and 2.61% on VSS (18.4 mV), worst at a tag array, which
-misses the limit (``signoff/pending``). It counts 95.8 mW under the workload,
-70.0 mW of it in the arrays, where the stated estimates below give 51 mW.
+slice must be signed off again with a smaller share. The sign-off of run H
+measured 2.09% on VSS and 2.07% on VDD (14.6 mV), worst at the tag arrays,
+which misses the limit (``signoff/pending``). It counts 87.3 mW under the
+workload, with the arrays at the Liberty power plus the stated estimates.
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +204,18 @@ misses the limit (``signoff/pending``). It counts 95.8 mW under the workload,
      - Power (mW)
      - Source
    * - Standard cells, sustained workload
-     - 27.8
-     - Idle-power check of run E, on its final netlist and parasitics
+     - 17.2
+     - Idle-power check of run H, revision 1, on its final netlist and
+       parasitics
    * - Standard cells, idle with clocks running
-     - 3.6
+     - 2.4
      - Same
    * - Nine fakeram7_256x256 and four fakeram7_128x64
      - 51
      - Stated estimates of 5 mW and 1.5 mW, since the macros have no power
        model
 
-The workload total of about 79 mW draws about 113 mA at 0.7 V. Both figures
+The workload total of about 68 mW draws about 98 mA at 0.7 V. Both figures
 are estimates because the array share rests on the stated values.
 
 
@@ -238,12 +239,11 @@ taken the added buffer and the slice's north edge has moved south.
    * - 1 (``slc_slice``)
      - 313.20 x 263.52, core 308.88 x 259.20
      - 50% at RTL freeze
-     - Run F, GDS without the ECO stage
+     - Run H, GDS with the ECO stage
    * - 2 (``slc_slice_r2``)
-     - 313.20 wide, height as given under Revision 2 in the design
-       document
+     - 313.20 x 235.44, core 308.88 x 231.12
      - 56%
-     - Not built yet
+     - Run H, GDS with the ECO stage stopped, so its views are unpatched
 
 The core is 2.16 um inside the die on every side. Both revisions keep the
 macros in place. The west, east and south pins have the same shapes, layers
@@ -311,9 +311,10 @@ flat must have that file, or set the same outside delays against its own
 clock arrivals.
 
 The ECO stage writes the netlist, DEF and parasitics whether or not its repair
-succeeds, and ``reports/eco.rpt`` says which. Run F's views were written
-unpatched (ECO skipped), and its abstract and three timing models were built
-by ``make views`` in 502 s.
+succeeds, and ``reports/eco.rpt`` says which. Run H's views of revision 1
+were written by the ECO stage with its repair applied, and its abstract and
+three timing models were built by ``make views`` in 432 s. Revision 2's ECO
+stage was stopped in its detailed route, so its views are written unpatched.
 
 Figures that rest on the arrays are estimates, because the fakeram7 macros
 have only a typical Liberty view, read unchanged at SS and FF with a 10%

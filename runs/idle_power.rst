@@ -156,3 +156,29 @@ it starts 590 ps after a reference register in the CHI link whose clock
 40 ps earlier and derated early. The ECO
 stage repaired hold at FF (-1.7 to +0.9 ps) and slew (17 pins to 1) with 115
 cells added and 334 resized, and its new routes cost 9 ps of setup.
+
+Sign-off and own checks of revision 1
+-------------------------------------
+
+``make checks-level`` on run H's final database of revision 1 passed all ten
+checks::
+
+    idle_power 2.360 mW, workload 17.194 mW, ratio 13.7% limit 15% pass
+    clock_skew ss 68.3 ps, tt 62.4 ps, ff 58.1 ps (16,303 sinks, 13 arrays) limit 80 ps pass
+    utilization 54% (42857 of 80062 um2 core) pass
+    scan chains 16 of 16, 16323 of 16323 scan flops shifted pass
+    xprop unknown_outputs 0 (RTL, synthesized and final netlists); slvt_share 0.0%
+
+The routed idle power is 0.36 mW above the tree stage's estimate, almost all of
+it clock (1.977 mW against 1.618 mW), from the routed clock wire. The
+sign-off of revision 1 (``signoff run signoff/slc_slice.toml --record``)
+passed every check but these::
+
+    slack       setup -218.3 ps at SS (415 of 35,834 endpoints, 22.8 ns), -80.9 ps at TT, -2.4 ps at FF
+    electrical  slew 321 ps against 320 ps at one pin, at SS in func and shift
+    ir          2.09% on VSS, 2.07% on VDD (14.6 mV at the tag arrays)
+
+Hold was met at every corner in both modes, DRC and LVS passed, and the drop
+at the tag arrays fell from 18.4 mV in run F to 14.6 mV with their own straps.
+The kept-pin check passed on the two final databases (1,522 pins unchanged,
+108 north pins in order).
