@@ -115,5 +115,32 @@ the gate drove that wire. Without the array the spread is 51 ps. The tree
 stage now places each gate and clone at the centre of its loads' pins. Run F
 showed the same array as its latest sink (592 ps against 575 ps).
 
-Not run for revision 2: detailed routing and every later stage, its sign-off
-and its own checks.
+That build stopped at the global route.
+
+Run H
+-----
+
+Run H built revision 2 to GDS from revision 1's netlist at commit 0aa3b7a,
+stitched in the chain order of revision 1's tree stage (the listing and the
+stitch of revision 2 hold the same order, flop for flop, and revision 2's tree
+stage leaves it). Its stages, from the flow's reports::
+
+    stage          time     setup WNS, TNS (SS)    hold SS, FF       spread SS, FF
+    tree           1,641 s  -217.9 ps (before)     -63.4, -42.9 ps   45, 36 ps
+    global route   4,364 s  -84.1 ps, -3.0 ns      +9.0, +13.9 ps    55, 42 ps
+    extracted      7,046 s  -117.2 ps, -8.0 ns     +16.1, +2.2 ps    78, 53 ps
+                   (route)
+
+The tree stage inserted 15,442 hold buffers, as in revision 1. The global
+route left no overflow at 29.6% usage, with M3 the fullest layer at 40.2%.
+Detailed routing took 7,046 s, longer than revision 1's 4,980 s, because it
+shared the machine with revision 1's ECO stage, and ended with no violation.
+
+The ECO stage was stopped after 70 minutes, in the first iteration of its
+detailed route (17,053 violations left after it, where revision 1's had
+7,410), so that the sign-off could run in the session. Its second session
+wrote the final views unpatched, as the flow does when the repair fails
+(``reports/eco.rpt``), so revision 2's final database carries the 79 slew
+misses of the extracted layout. The kept-pin check passed on the two final
+databases.
+

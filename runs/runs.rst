@@ -256,6 +256,17 @@ ideal clocks before the tree, and hold at FF after it.
      - 42,857 (with macros, final)
      - `idle_power <idle_power.rst>`_
 
+   * - H, revision 2
+     - 0aa3b7a
+     - GDS with the ECO stage stopped (views unpatched)
+     - -117.2 (flow report, extracted)
+     - -8.0
+     - +16.1 at SS, +2.2 at FF
+     - 0
+     - 0 router violations
+     - 40,278 (with macros, placed)
+     - `revision2 <revision2.rst>`_
+
 The placed layout of run 6 is in placed.png, and the routed layout of
 revision 1 from run H in routed.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
