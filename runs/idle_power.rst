@@ -172,10 +172,12 @@ checks::
 The routed idle power is 0.36 mW above the tree stage's estimate, almost all of
 it clock (1.977 mW against 1.618 mW), from the routed clock wire. The
 whole sign-off of revision 1 (``signoff run signoff/slc_slice.toml
---record``) had not ended at landing, after 2 hours in the timing audit of
-shift mode, so ``runs/signoff.csv`` was not rewritten and the clocks, routing,
-constraint and goal checks have no verdict from run H. Of the 25 checks that
-had ended, all passed or had nothing to judge but these::
+--record``) had not ended at landing, after more than two hours, so
+``runs/signoff.csv`` was not rewritten and the routing, constraint and goal
+checks have no verdict from run H. The clocks check passed every item, so
+the port registers now lie within 53.3 ps of the mean arrival and the clock
+slew within 60 ps at TT, which run E missed. Of the 27 checks that had ended,
+all passed or had nothing to judge but these::
 
     slack       setup -218.3 ps at SS (415 of 35,834 endpoints, 22.8 ns), -80.9 ps at TT, -2.4 ps at FF
     electrical  slew 321 ps against 320 ps at one pin, at SS in func and shift

@@ -144,3 +144,11 @@ wrote the final views unpatched, as the flow does when the repair fails
 misses of the extracted layout. The kept-pin check passed on the two final
 databases.
 
+
+``make checks-level REVISION=2`` passed all ten checks on the final database:
+idle power 2.253 mW against 17.065 mW (13.2%), skew 74.5 ps at SS, 57.9 ps at
+TT and 50.6 ps at FF, utilization 60% of the core on the final layout, scan
+shift of every chain, no unknown control output and no SLVT. Of the sign-off,
+run by check group, the frozen check (logic and pin order against revision 1's
+final database) and LVS passed. Slack, electrical, IR and DRC had not ended at
+landing.
