@@ -865,6 +865,14 @@ analysis of the macros alone, with the cells left out, this took the worst tag
 drop to 74% (VDD) and 80% (VSS) of its value on the grid of run H, at ten M7
 tracks over the column.
 
+The clock's root buffers draw the most current in one place. The tree stage
+leaves the spine's last buffer and the first buffer of each of the 16 taps,
+all BUFx16f, within about 4 um of each other, and in run L's revision 2 the
+rails under them dropped 14.1 mV on VSS (2.012%). The ECO stage's first pass
+therefore moves them apart along the spine, one to every second row on the
+free sites nearest the spine, so that each rail serves one of them, with a
+free site on either side.
+
 Timing
 ------
 
@@ -939,13 +947,27 @@ leaves it few endpoints.
 
 The ECO stage repairs on the extracted layout. Every net that it leaves alone
 keeps its extracted parasitics, and every net that it changes is estimated on
-its Steiner tree with the platform's layer RC until it is routed. It then
-legalizes and routes the changed nets, extracts again, and makes a second pass
-if anything is still short. The second pass repairs slew and hold as the
-first one does, but its setup repair is run without buffering and gate
-cloning, so that it mostly sizes cells and swaps their pins or Vt (in run K it
-still added 4 buffers in revision 1 and 10 in revision 2). SLVT cells are
-allowed in these setup repairs only.
+its Steiner tree with the platform's layer RC until it is routed. The slew
+repair estimates new wire at twice that RC, because the router took about
+twice the Steiner length for the long nets that run K's ECO stage added. A
+pass then legalizes and routes the changed nets and extracts again. Up to
+three passes run, each in an OpenROAD session of its own, while anything is
+still short. Later passes repair slew and hold as the first one does, but
+their setup repair is run without buffering and gate cloning, so that it
+mostly sizes cells and swaps their pins or Vt. SLVT cells are allowed in
+these setup repairs only. A pass whose route loses more than 1% of the
+minimum-area patches of the route is failed, and the views of the pass
+before stand. Every cell that a pass adds, resizes or moves is legalized with
+a free site on either side while the others stay where they are, because a
+cell set against a routed flop can leave one of its pins with no access point
+for the router.
+
+Before its repairs, each pass moves the clock pin of a register that
+launches a failing path to a buffer higher up its leaf's branch (useful
+skew). The move is bounded by the setup slack into the register and the hold
+slack out of it, less 10 ps, and no register may come more than 70 ps before
+the latest clock pin. The clock shift counted is the one at SS, which is
+larger than at FF, against the worst hold slack of either corner.
 
 Link credits
 ------------

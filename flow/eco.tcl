@@ -6,9 +6,21 @@ set final_dir $build_dir/final
 set reports $build_dir/reports
 file mkdir $reports $final_dir
 
-# The stage starts from the finished database every time, so that a second run
-# does not patch its own patch.
-read_db $build_dir/finish.odb
+# Each pass is a session of its own. With both passes in one session every
+# minimum-area patch of the route was lost (211,736 in revision 1), while one
+# detailed route a session keeps them. The first pass starts from the finished
+# database every time, so that a second run of the stage does not patch its
+# own patch. Each later pass repairs what is left on the extraction of the
+# pass before, whose new nets were only estimated.
+set pass $::env(ECO_PASS)
+if {$pass == 1} {
+  set start_db $build_dir/finish.odb
+  set start_spef $build_dir/finish.spef
+} else {
+  set start_db $final_dir/$design.odb
+  set start_spef $final_dir/$design.spef
+}
+read_db $start_db
 read_timing_views
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -16,7 +28,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/finish.spef
+  read_spef -corner $corner $start_spef
 }
 lap "read"
 
@@ -34,11 +46,29 @@ proc violations {} {
   return $found
 }
 
-proc write_final {} {
+proc write_final {spef} {
   global final_dir design build_dir
   write_db $final_dir/$design.odb
   write_def $final_dir/$design.def
   write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
+  file copy -force $spef $final_dir/$design.spef
+}
+
+# minimum-area patches of the detailed route
+proc patch_count {block} {
+  set count 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_RECT} {
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 # balancing chains that the routes made late
@@ -139,19 +169,189 @@ proc trim_chain {chain cut} {
   }
 }
 
+# Registers that launch failing paths take their clock from higher up the
+# buffers above their leaf, as far as the setup paths into them and the hold
+# paths out of them allow. In run K's revision 2 the worst path started at a
+# register clocked 100 ps after its capture register, below eight chain
+# buffers, with 630 ps of setup slack at its input and 74 ps of hold at its
+# output. The clock moves by its shift at SS, which is larger than at FF, and
+# is held against the worst hold slack of either corner. No register comes
+# more than 70 ps before the latest clock pin, which leaves 10 ps of the skew
+# target to routing. Only registers that share their leaf with others move,
+# so that no buffer is left without a load.
+set skew_margin 10.0
+set skew_budget 70.0
+
+proc skew_taps {} {
+  global skew_margin skew_budget
+  sta::find_timing
+  set sinks [all_registers -clock clk -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks [lindex [get_pins [$inst getName]/clk] 0]
+    }
+  }
+  set floor [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {sink_arrival $pin}]] * 1e12 - $skew_budget}]
+  set taps {}
+  foreach output [all_registers -clock clk -output_pins] {
+    set launch [get_property $output slack_max]
+    if {![string is double -strict $launch] || $launch >= 0} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $output]]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set hold [get_property $output slack_min]
+    set capture 1e9
+    foreach pin [get_pins -of_objects [get_cells -of_objects $output]] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup]} {
+        set capture [expr {min($capture, $setup)}]
+      }
+    }
+    set allowed [expr {min($capture, $hold) - $skew_margin}]
+
+    set clock_iterm [$inst findITerm CLK]
+    set leaf_net [$clock_iterm getNet]
+    set sinks [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] < 2} continue
+    set arrival [expr {[sink_arrival [get_pins [$inst getName]/CLK]] * 1e12}]
+    set driver [[output_pin $leaf_net] getInst]
+    set tap ""
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set upper [output_pin $net]
+      if {$upper eq ""} break
+      set upper_pin [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]]
+      set upper [$upper getInst]
+      set upper_arrival [expr {[sink_arrival $upper_pin] * 1e12}]
+      set shift [expr {$arrival - $upper_arrival}]
+      if {$upper_arrival < $floor || $shift > $allowed} break
+      set tap $net
+      if {$shift >= 2.0 - $launch} break
+      set driver $upper
+    }
+    if {$tap ne ""} {
+      lappend taps $clock_iterm $tap
+    }
+  }
+  return $taps
+}
+
+# The spine's last buffer and the first buffer of each tap stand within 4 um
+# of each other (17 BUFx16f), and in revision 2 the rails under them dropped
+# 2.012% on VSS (run L). In the first pass they are spread along the spine,
+# one to every second row, each on the free sites nearest the spine in its row,
+# so that each rail serves one of them. Left to the legalizer, most went back
+# to the sites that they had left.
+proc spread_roots {} {
+  set block [ord::get_db_block]
+  set firsts [lmap inst [$block getInsts] {
+    expr {[string match clk_tap*_0 [$inst getName]] ? $inst : [continue]}
+  }]
+  set spine_net [[[lindex $firsts 0] findITerm A] getNet]
+  set spine_end [[output_pin $spine_net] getInst]
+  set roots [list $spine_end]
+  foreach inst $firsts {
+    if {[[$inst findITerm A] getNet] ne $spine_net} {
+      error "[$inst getName] is not driven by the spine"
+    }
+    lappend roots $inst
+  }
+  set roots [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+  }}} $roots]
+
+  lassign [$spine_end getLocation] centre_x centre_y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set first_y [expr {$centre_y - [llength $roots] / 2 * 2 * $row_height}]
+  set last_y [expr {$first_y + 2 * $row_height * [llength $roots]}]
+  set reach [expr {20 * $row_height}]
+
+  # cells in the band, the roots themselves left out, each widened by a site
+  # on either side, so that no root abuts a routed cell
+  set root_names [lmap inst $roots {$inst getName}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $first_y || [$box yMin] >= $last_y} continue
+    if {[$box xMax] <= $centre_x - $reach || [$box xMin] >= $centre_x + $reach} continue
+    if {[$inst getName] in $root_names} continue
+    lappend taken [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
+  }
+
+  set names {}
+  set y $first_y
+  foreach inst $roots {
+    set width [[$inst getMaster] getWidth]
+    set row ""
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $centre_x && [$box xMax] > $centre_x} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      incr y [expr {2 * $row_height}]
+      continue
+    }
+    set row_box [$row getBBox]
+    set origin_x [lindex [$row getOrigin] 0]
+    set best ""
+    for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      foreach sign {1 -1} {
+        set x [expr {$centre_x + $sign * $step * $site_width}]
+        set x [expr {$origin_x + ($x - $origin_x) / $site_width * $site_width}]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set free 1
+        foreach box $taken {
+          lassign $box x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $row_height > $y0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best $x
+          break
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      incr y [expr {2 * $row_height}]
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$row getOrient]
+    $inst setLocation $best $y
+    lappend taken [list [expr {$best - $site_width}] $y [expr {$best + $width + $site_width}] [expr {$y + $row_height}]]
+    dict set names [$inst getName] 1
+    incr y [expr {2 * $row_height}]
+  }
+  return $names
+}
+
 # An ECO mends what routing left: hold, slew and capacitance, and setup. After
 # the first routes the worst setup paths were weak placement buffers driving
 # routed wires of 20 to 60 fF (run C), which repair reaches, so setup repair
 # runs at any miss, bounded to 300 moves.
 set eco_setup_reach -1e9
+set block [ord::get_db_block]
 set before [violations]
-set report [open $reports/eco.rpt w]
-puts $report "before: $before"
-report_corners $report
-report_clock_spread $report
+set patches_before [patch_count $block]
+if {$pass == 1} {
+  set report [open $reports/eco.rpt w]
+  puts $report "before: $before"
+  report_corners $report
+  report_clock_spread $report
+  set late [late_chains $chain_stage]
+} else {
+  set report [open $reports/eco.rpt a]
+  puts $report "pass $pass before: $before"
+  set late {}
+}
 flush $report
 set to_fix [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
-set late [late_chains $chain_stage]
 if {[llength $late]} {
   set to_fix 1
 }
@@ -168,22 +368,29 @@ foreach corner $corners {
 if {$fix_setup} {
   set to_fix 1
 }
-# A second session after a failed repair, or a run with ECO_SKIP set, writes
-# the routed database unchanged, so that the sign-off can judge it, and the
-# report says so.
+
+# A session after a failed first pass, or a run with ECO_SKIP set, writes the
+# routed database unchanged, so that the sign-off can judge it. After a failed
+# later pass the views of the pass before stand. The report says which.
 if {[info exists ::env(ECO_FAILED)]} {
+  if {$pass > 1} {
+    puts $report "pass $pass failed, final views are pass [expr {$pass - 1}]'s (see logs/eco.log)"
+    close $report
+    exit
+  }
   puts $report "repair failed, final views written unpatched (see logs/eco.log)"
   set to_fix 0
 } elseif {[info exists ::env(ECO_SKIP)]} {
   puts $report "repair not run (ECO_SKIP), final views written unpatched"
   set to_fix 0
 } elseif {!$to_fix} {
-  puts $report "nothing within the ECO's reach"
+  puts $report "pass $pass: nothing within the ECO's reach"
 }
 if {!$to_fix} {
   close $report
-  write_final
-  file copy -force $build_dir/finish.spef $final_dir/$design.spef
+  if {$pass == 1} {
+    write_final $build_dir/finish.spef
+  }
   exit
 }
 
@@ -193,6 +400,26 @@ if {!$to_fix} {
 # revision 2 a BUFx3 was left driving 64 fF, and setup went from -105 to -171 ps.
 proc estimate_changed_nets {} {
   est::set_parasitics_src placement
+}
+
+# The router took about twice the Steiner length for long nets that the ECO
+# added (run K, revision 2: net42044, 152 um apart, routed over 324 um), and
+# their far ends came out over the slew limit. repair_design therefore
+# estimates new wire at twice the platform's signal RC, given here in kohm/um
+# and fF/um.
+set detour 2.0
+set scene [sta::cmd_scene]
+set wire_r [expr {[est::wire_signal_resistance $scene] * 1e-9}]
+set wire_c [expr {[est::wire_signal_capacitance $scene] * 1e9}]
+
+proc with_detour {script} {
+  global detour wire_r wire_c
+  set_wire_rc -signal -resistance [expr {$detour * $wire_r}] -capacitance [expr {$detour * $wire_c}]
+  set failed [catch {uplevel 1 $script} message]
+  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
+  if {$failed} {
+    error $message
+  }
 }
 
 proc with_slvt {script} {
@@ -229,7 +456,7 @@ proc unwired_nets {block} {
 # changed, and extracts the layout again.
 proc repair_pass {pass fix_setup} {
   global block report reports late setup_margin signal_layers clock_layers \
-    final_dir design corners platform_dir
+    build_dir corners platform_dir
 
   # place and master of every cell before the repairs
   remove_fillers
@@ -249,13 +476,28 @@ proc repair_pass {pass fix_setup} {
     flush $report
     lap "chains trimmed"
   }
+  set spread {}
+  if {$pass == 1} {
+    set spread [spread_roots]
+    puts $report "clock root buffers spread along the spine [dict size $spread]"
+  }
+  estimate_changed_nets
+  set taps [skew_taps]
+  foreach {iterm net} $taps {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts $report "pass $pass: registers clocked earlier for setup [expr {[llength $taps] / 2}]"
+  flush $report
 
   # scan_en nets are repaired with the case lifted, since it hides them.
   # The 5% slew margin covers the step from these estimates to extraction, which
   # left one pin 1 ps over the limit in run H.
   estimate_changed_nets
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5 -cap_margin 5
+  with_detour {
+    repair_design -slew_margin 5 -cap_margin 5
+  }
   set_case_analysis 0 [get_ports scan_en]
   lap "pass $pass, repair_design"
   estimate_changed_nets
@@ -264,8 +506,8 @@ proc repair_pass {pass fix_setup} {
 
   # SLVT cells are allowed here only, on paths that still fail once routed.
   # Buffer removal merges the global routes of two nets, which stopped the
-  # repair on a routed net with GRT-0703. The second pass runs without
-  # buffering and cloning, whose new wire it could only estimate.
+  # repair on a routed net with GRT-0703. Later passes run without buffering
+  # and cloning, whose new wire they could only estimate.
   if {$fix_setup} {
     estimate_changed_nets
     set moves [expr {$pass == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
@@ -276,29 +518,32 @@ proc repair_pass {pass fix_setup} {
     lap "pass $pass, setup repair"
   }
 
-  # Only new and resized cells may move, and new cells keep a site clear on each
-  # side. In run H's revision 2 a new cell set against a routed flop left its SE
-  # pin with no access point (DRT-1231), which no reroute mends.
+  # Only new and resized cells may move, and each keeps a site clear on either
+  # side, as the spread roots do where they stand. In run H's revision 2 a new
+  # cell set against a routed flop left its SE pin with no access point
+  # (DRT-1231), which no reroute mends. In run M's revision 1 new cells were
+  # padded but resized ones were not, and three detailed routes in a row
+  # stopped at DRT-1231 on scan pins of flops that the ECO had not touched.
   set held {}
-  set added_names {}
+  set padded_names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![info exists kept($name)]} {
-      dict set added_names $name 1
-    } elseif {[lindex $kept($name) 0] eq [[$inst getMaster] getName]} {
+    if {![info exists kept($name)] || [lindex $kept($name) 0] ne [[$inst getMaster] getName]} {
+      dict set padded_names $name 1
+    } else {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
-  set added_cells {}
+  set padded_cells {}
   foreach cell [get_cells *] {
-    if {[dict exists $added_names [[sta::sta_to_db_inst $cell] getName]]} {
-      lappend added_cells $cell
+    if {[dict exists $padded_names [[sta::sta_to_db_inst $cell] getName]]} {
+      lappend padded_cells $cell
     }
   }
-  if {[llength $added_cells]} {
-    set_placement_padding -instances $added_cells -left 1 -right 1
+  if {[llength $padded_cells]} {
+    set_placement_padding -instances $padded_cells -left 1 -right 1
   }
   detailed_placement
   foreach inst $held {
@@ -392,9 +637,9 @@ proc repair_pass {pass fix_setup} {
 
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $final_dir/$design.spef
+  write_spef $build_dir/eco.spef
   foreach corner $corners {
-    read_spef -corner $corner $final_dir/$design.spef
+    read_spef -corner $corner $build_dir/eco.spef
   }
   lap "pass $pass, fill and extraction"
 
@@ -405,36 +650,23 @@ proc repair_pass {pass fix_setup} {
   return [dict create after $after router_violations $router_violations antennas $antennas]
 }
 
-# A second pass runs on the first one's extraction if anything is left, since
-# the first one's new nets were only estimated. The views are written after
-# each pass, so that a failed second pass leaves the first one's.
-set block [ord::get_db_block]
-set eco_passes 2
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-  if {[catch {repair_pass $pass $fix_setup} result]} {
-    if {$pass == 1} {
-      error $result
-    }
-    puts $report "pass $pass failed, final views are pass [expr {$pass - 1}]'s: $result"
-    close $report
-    exit
-  }
-  write_final
-  set after [dict get $result after]
-  set left [expr {[dict get $after slew] + [dict get $after capacitance]}]
-  set fix_setup 0
-  foreach corner $corners {
-    if {[dict get $after setup_$corner] < 0} {
-      set fix_setup 1
-    }
-    if {[dict get $after hold_$corner] < 0} {
-      incr left
-    }
-  }
-  if {!$left && !$fix_setup} break
-}
+# The views are written only if the route kept its patches. The nets that a
+# pass reroutes carry a few hundred of them.
+set result [repair_pass $pass $fix_setup]
+set patches_after [patch_count $block]
+puts $report "pass $pass: minimum-area patches $patches_before before, $patches_after after"
+flush $report
 set router_violations [dict get $result router_violations]
 set antennas [dict get $result antennas]
+if {$patches_before - $patches_after > $patches_before / 100} {
+  error "pass $pass lost [expr {$patches_before - $patches_after}] of $patches_before minimum-area patches"
+}
+if {![design_is_routed]} {
+  error "eco routing left unrouted nets, $router_violations router violations and $antennas antenna violations"
+}
+write_final $build_dir/eco.spef
+set after [dict get $result after]
+puts $report "views written from pass $pass"
 puts $report "after: $after"
 puts $report "router violations $router_violations"
 puts $report "antenna violations $antennas"
@@ -446,7 +678,4 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} \
   -format full_clock_expanded >> $reports/eco_timing.rpt
 
-if {![design_is_routed]} {
-  error "eco routing left unrouted nets, $router_violations router violations and $antennas antenna violations"
-}
 lap "reports"

@@ -39,10 +39,14 @@ $(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/finish.odb) $$(STAMPS)/rout
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # The ECO reads the finished database and writes the final views, patched or
-# not. Should its repair fail, a second session writes them unpatched, and
-# reports/eco.rpt says so.
+# not, in up to three passes of a session each. Should the first pass fail, a
+# session writes the views unpatched; should a later one fail, the views of
+# the pass before stand. reports/eco.rpt says which.
 $(BUILD)/stamps/eco: $$(call stale,eco,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/final
-	$(call run_stage,eco,$(one_at_a_time) sh -c '$(OPENROAD) flow/eco.tcl || ECO_FAILED=1 $(OPENROAD) flow/eco.tcl')
+	$(call run_stage,eco,$(one_at_a_time) sh -c 'if ECO_PASS=1 $(OPENROAD) flow/eco.tcl; then \
+	  for pass in 2 3; do ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl \
+	    || { ECO_PASS=$$pass ECO_FAILED=1 $(OPENROAD) flow/eco.tcl; break; }; done; \
+	  else ECO_PASS=1 ECO_FAILED=1 $(OPENROAD) flow/eco.tcl; fi')
 
 $(BUILD)/stamps/gds: $$(call stale,gds,$$(BUILD)/final/$$(DESIGN).gds) $$(STAMPS)/eco
 	$(call run_stage,gds,FINAL_ODB=$(BUILD)/final/$(DESIGN).odb WIRE_ENDS=$(BUILD)/final/wire_ends.txt \
