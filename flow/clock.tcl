@@ -129,6 +129,29 @@ proc nearest_tile {tiles x y} {
   return $best
 }
 
+# clock sinks below a buffer, through buffers and clock gates
+proc sinks_below {inst} {
+  set sinks {}
+  set pending [list [[output_pin $inst] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[regexp {^(BUF|ICG)} [$master getName]]} {
+        set next [[output_pin $load] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } else {
+        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
 # latest rising arrival at a clock pin, over the corners
 proc sink_arrival {pin} {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]

@@ -81,24 +81,6 @@ proc patch_count {block} {
 # as its earliest sink stays after the earliest of all.
 set chain_stage 20e-12
 
-proc clock_pins_below {inst} {
-  set pins {}
-  set nets [list [[output_pin $inst] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
-        lappend nets [[output_pin $load] getNet]
-      } else {
-        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-
 proc chain_head {inst} {
   if {![string match clkbal_* [$inst getName]]} {
     return 0
@@ -132,7 +114,7 @@ proc late_chains {stage} {
       if {[llength $loads] != 1 || ![string match clkbal_* [[lindex $loads 0] getName]]} break
       lappend chain [lindex $loads 0]
     }
-    set pins [clock_pins_below [lindex $chain end]]
+    set pins [sinks_below [lindex $chain end]]
     if {![llength $pins]} continue
     set below [lmap pin $pins {sink_arrival $pin}]
     set latest [tcl::mathfunc::max {*}$below]

@@ -15,29 +15,6 @@ proc tap_buffers {} {
   return [dict map {tile entry} $taps {lindex $entry 0}]
 }
 
-# clock sinks below a buffer, through buffers and clock gates
-proc sinks_below {inst} {
-  set sinks {}
-  set pending [list [[output_pin $inst] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [$load getMaster]
-      if {[regexp {^(BUF|ICG)} [$master getName]]} {
-        set next [[output_pin $load] getNet]
-        if {$next ne "NULL"} {
-          lappend pending $next
-        }
-      } else {
-        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $sinks
-}
-
 # latest and earliest sink arrival below each tap, at ss
 proc tap_arrivals {} {
   sta::find_timing
