@@ -868,10 +868,10 @@ tracks over the column.
 The clock's root buffers draw the most current in one place. The tree stage
 leaves the spine's last buffer and the first buffer of each of the 16 taps,
 all BUFx16f, within about 4 um of each other, and in run L's revision 2 the
-rails under them dropped 14.1 mV on VSS (2.012%). The ECO stage's first pass
-therefore moves them apart along the spine, one to every second row on the
-free sites nearest the spine, so that each rail serves one of them, with a
-free site on either side.
+rails under them dropped 14.1 mV on VSS (2.012%). They must be spread before
+the trunk is routed. Moving them in the ECO stage reroutes the 16 trunk nets
+across the die through finished wiring, and in run N that stopped the
+detailed route (``runs/eco_passes.rst``).
 
 Timing
 ------

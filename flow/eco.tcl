@@ -218,101 +218,6 @@ proc skew_taps {} {
   return $taps
 }
 
-# The spine's last buffer and the first buffer of each tap stand within 4 um
-# of each other (17 BUFx16f), and in revision 2 the rails under them dropped
-# 2.012% on VSS (run L). In the first pass they are spread along the spine,
-# one to every second row, each on the free sites nearest the spine in its row,
-# so that each rail serves one of them. Left to the legalizer, most went back
-# to the sites that they had left.
-proc spread_roots {} {
-  set block [ord::get_db_block]
-  set firsts [lmap inst [$block getInsts] {
-    expr {[string match clk_tap*_0 [$inst getName]] ? $inst : [continue]}
-  }]
-  set spine_net [[[lindex $firsts 0] findITerm A] getNet]
-  set spine_end [[output_pin $spine_net] getInst]
-  set roots [list $spine_end]
-  foreach inst $firsts {
-    if {[[$inst findITerm A] getNet] ne $spine_net} {
-      error "[$inst getName] is not driven by the spine"
-    }
-    lappend roots $inst
-  }
-  set roots [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-  }}} $roots]
-
-  lassign [$spine_end getLocation] centre_x centre_y
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set first_y [expr {$centre_y - [llength $roots] / 2 * 2 * $row_height}]
-  set last_y [expr {$first_y + 2 * $row_height * [llength $roots]}]
-  set reach [expr {20 * $row_height}]
-
-  # cells in the band, the roots themselves left out, each widened by a site
-  # on either side, so that no root abuts a routed cell
-  set root_names [lmap inst $roots {$inst getName}]
-  set taken {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box yMax] <= $first_y || [$box yMin] >= $last_y} continue
-    if {[$box xMax] <= $centre_x - $reach || [$box xMin] >= $centre_x + $reach} continue
-    if {[$inst getName] in $root_names} continue
-    lappend taken [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
-  }
-
-  set names {}
-  set y $first_y
-  foreach inst $roots {
-    set width [[$inst getMaster] getWidth]
-    set row ""
-    foreach candidate [$block getRows] {
-      set box [$candidate getBBox]
-      if {[$box yMin] == $y && [$box xMin] <= $centre_x && [$box xMax] > $centre_x} {
-        set row $candidate
-      }
-    }
-    if {$row eq ""} {
-      incr y [expr {2 * $row_height}]
-      continue
-    }
-    set row_box [$row getBBox]
-    set origin_x [lindex [$row getOrigin] 0]
-    set best ""
-    for {set step 0} {$step * $site_width <= $reach} {incr step} {
-      foreach sign {1 -1} {
-        set x [expr {$centre_x + $sign * $step * $site_width}]
-        set x [expr {$origin_x + ($x - $origin_x) / $site_width * $site_width}]
-        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
-        set free 1
-        foreach box $taken {
-          lassign $box x0 y0 x1 y1
-          if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $row_height > $y0} {
-            set free 0
-            break
-          }
-        }
-        if {$free} {
-          set best $x
-          break
-        }
-      }
-      if {$best ne ""} break
-    }
-    if {$best eq ""} {
-      incr y [expr {2 * $row_height}]
-      continue
-    }
-    $inst setPlacementStatus PLACED
-    $inst setOrient [$row getOrient]
-    $inst setLocation $best $y
-    lappend taken [list [expr {$best - $site_width}] $y [expr {$best + $width + $site_width}] [expr {$y + $row_height}]]
-    dict set names [$inst getName] 1
-    incr y [expr {2 * $row_height}]
-  }
-  return $names
-}
-
 # An ECO mends what routing left: hold, slew and capacitance, and setup. After
 # the first routes the worst setup paths were weak placement buffers driving
 # routed wires of 20 to 60 fF (run C), which repair reaches, so setup repair
@@ -458,11 +363,6 @@ proc repair_pass {pass fix_setup} {
     flush $report
     lap "chains trimmed"
   }
-  set spread {}
-  if {$pass == 1} {
-    set spread [spread_roots]
-    puts $report "clock root buffers spread along the spine [dict size $spread]"
-  }
   estimate_changed_nets
   set taps [skew_taps]
   foreach {iterm net} $taps {
@@ -501,11 +401,8 @@ proc repair_pass {pass fix_setup} {
   }
 
   # Only new and resized cells may move, and each keeps a site clear on either
-  # side, as the spread roots do where they stand. In run H's revision 2 a new
-  # cell set against a routed flop left its SE pin with no access point
-  # (DRT-1231), which no reroute mends. In run M's revision 1 new cells were
-  # padded but resized ones were not, and three detailed routes in a row
-  # stopped at DRT-1231 on scan pins of flops that the ECO had not touched.
+  # side. In run H's revision 2 a new cell set against a routed flop left its
+  # SE pin with no access point (DRT-1231), which no reroute mends.
   set held {}
   set padded_names {}
   foreach inst [$block getInsts] {
