@@ -6,12 +6,11 @@ set final_dir $build_dir/final
 set reports $build_dir/reports
 file mkdir $reports $final_dir
 
-# Each pass is a session of its own. With both passes in one session every
-# minimum-area patch of the route was lost (211,736 in revision 1), while one
-# detailed route a session keeps them. The first pass starts from the finished
-# database every time, so that a second run of the stage does not patch its
-# own patch. Each later pass repairs what is left on the extraction of the
-# pass before, whose new nets were only estimated.
+# Each pass is a session of its own, so that a pass that fails leaves the
+# views of the pass before. The first pass starts from the finished database
+# every time, so that a second run of the stage does not patch its own patch.
+# Each later pass repairs what is left on the extraction of the pass before,
+# whose new nets were only estimated.
 set pass $::env(ECO_PASS)
 if {$pass == 1} {
   set start_db $build_dir/finish.odb
@@ -46,12 +45,14 @@ proc violations {} {
   return $found
 }
 
-proc write_final {spef} {
-  global final_dir design build_dir
-  write_db $final_dir/$design.odb
-  write_def $final_dir/$design.def
-  write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
-  file copy -force $spef $final_dir/$design.spef
+proc write_views {directory spef} {
+  global design
+  write_db $directory/$design.odb
+  write_def $directory/$design.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $directory/$design.v
+  if {$spef ne ""} {
+    file copy -force $spef $directory/$design.spef
+  }
 }
 
 # minimum-area patches of the detailed route
@@ -276,7 +277,7 @@ if {[info exists ::env(ECO_FAILED)]} {
 if {!$to_fix} {
   close $report
   if {$pass == 1} {
-    write_final $build_dir/finish.spef
+    write_views $final_dir $build_dir/finish.spef
   }
   exit
 }
@@ -343,7 +344,7 @@ proc unwired_nets {block} {
 # changed, and extracts the layout again.
 proc repair_pass {pass fix_setup} {
   global block report reports late setup_margin signal_layers clock_layers \
-    build_dir corners platform_dir
+    build_dir corners platform_dir patches_before design
 
   # place and master of every cell before the repairs
   remove_fillers
@@ -514,11 +515,28 @@ proc repair_pass {pass fix_setup} {
   connect_supplies
   check_placement -verbose
 
+  # The pass is kept only if its route kept its patches. The nets that it
+  # reroutes carry a few hundred of them. Extraction drops every patch from
+  # the wiring in memory (211,345 to none on run N's finished database of
+  # revision 1), so they are counted, and the layout is written, before it.
+  set patches_after [patch_count $block]
+  puts $report "pass $pass: minimum-area patches $patches_before before, $patches_after after"
+  flush $report
+  if {$patches_before - $patches_after > $patches_before / 100} {
+    error "pass $pass lost [expr {$patches_before - $patches_after}] of $patches_before minimum-area patches"
+  }
+  if {![design_is_routed]} {
+    error "eco routing left unrouted nets, $router_violations router violations and $antennas antenna violations"
+  }
+  file mkdir $build_dir/eco
+  write_views $build_dir/eco ""
+  lap "pass $pass, layout written"
+
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
+  write_spef $build_dir/eco/$design.spef
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/eco/$design.spef
   }
   lap "pass $pass, fill and extraction"
 
@@ -529,21 +547,12 @@ proc repair_pass {pass fix_setup} {
   return [dict create after $after router_violations $router_violations antennas $antennas]
 }
 
-# The views are written only if the route kept its patches. The nets that a
-# pass reroutes carry a few hundred of them.
 set result [repair_pass $pass $fix_setup]
-set patches_after [patch_count $block]
-puts $report "pass $pass: minimum-area patches $patches_before before, $patches_after after"
-flush $report
 set router_violations [dict get $result router_violations]
 set antennas [dict get $result antennas]
-if {$patches_before - $patches_after > $patches_before / 100} {
-  error "pass $pass lost [expr {$patches_before - $patches_after}] of $patches_before minimum-area patches"
+foreach extension {odb def v spef} {
+  file copy -force $build_dir/eco/$design.$extension $final_dir/$design.$extension
 }
-if {![design_is_routed]} {
-  error "eco routing left unrouted nets, $router_violations router violations and $antennas antenna violations"
-}
-write_final $build_dir/eco.spef
 set after [dict get $result after]
 puts $report "views written from pass $pass"
 puts $report "after: $after"
