@@ -956,8 +956,10 @@ still short. Later passes repair slew and hold as the first one does, but
 their setup repair is run without buffering and gate cloning, so that it
 mostly sizes cells and swaps their pins or Vt. SLVT cells are allowed in
 these setup repairs only. A pass whose route loses more than 1% of the
-minimum-area patches of the route is failed, and the views of the pass
-before stand. Every cell that a pass adds, resizes or moves is legalized with
+minimum-area patches of the route, or leaves any slack or count of slew or
+capacitance pins worse than it found it, is failed, and the views of the
+pass before stand. Each pass writes its layout before it extracts, because the
+extraction drops those patches from the wiring in memory. Every cell that a pass adds, resizes or moves is legalized with
 a free site on either side while the others stay where they are, because a
 cell set against a routed flop can leave one of its pins with no access point
 for the router.

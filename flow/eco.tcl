@@ -228,7 +228,7 @@ set block [ord::get_db_block]
 set before [violations]
 set patches_before [patch_count $block]
 if {$pass == 1} {
-  set report [open $reports/eco.rpt w]
+  set report [open $reports/eco.rpt [expr {[info exists ::env(ECO_FAILED)] ? "a" : "w"}]]
   puts $report "before: $before"
   report_corners $report
   report_clock_spread $report
@@ -550,6 +550,26 @@ proc repair_pass {pass fix_setup} {
 set result [repair_pass $pass $fix_setup]
 set router_violations [dict get $result router_violations]
 set antennas [dict get $result antennas]
+
+# A pass that leaves any check worse than it found it is failed, so that the
+# views it started from stand. In run N the second pass of revision 1 took
+# setup at SS from -26.9 to -134.8 ps on its extraction, with 10 slew pins.
+set worse {}
+dict for {key start} $before {
+  set end [dict get $result after $key]
+  if {[regexp {^(setup|hold)_} $key]} {
+    if {$end < min($start, 0.0) - 0.5} {
+      lappend worse "$key $start to $end"
+    }
+  } elseif {$end > $start} {
+    lappend worse "$key $start to $end"
+  }
+}
+if {[llength $worse]} {
+  puts $report "pass $pass made worse: [join $worse {, }]"
+  close $report
+  error "pass $pass made worse: [join $worse {, }]"
+}
 foreach extension {odb def v spef} {
   file copy -force $build_dir/eco/$design.$extension $final_dir/$design.$extension
 }
