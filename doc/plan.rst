@@ -959,10 +959,9 @@ these setup repairs only. A pass whose route loses more than 1% of the
 minimum-area patches of the route, or leaves any slack or count of slew or
 capacitance pins worse than it found it, is failed, and the views of the
 pass before stand. Each pass writes its layout before it extracts, because the
-extraction drops those patches from the wiring in memory. Every cell that a pass adds, resizes or moves is legalized with
-a free site on either side while the others stay where they are, because a
-cell set against a routed flop can leave one of its pins with no access point
-for the router.
+extraction drops those patches from the wiring in memory. Only the cells that a pass adds or resizes are legalized, and new
+cells keep a free site on either side, because a cell set against a routed
+flop can leave one of its pins with no access point for the router.
 
 Before its repairs, each pass moves the clock pin of a register that
 launches a failing path to a buffer higher up its leaf's branch (useful

@@ -401,17 +401,19 @@ proc repair_pass {pass fix_setup} {
     lap "pass $pass, setup repair"
   }
 
-  # Only new and resized cells may move, and each keeps a site clear on either
-  # side. In run H's revision 2 a new cell set against a routed flop left its
-  # SE pin with no access point (DRT-1231), which no reroute mends.
+  # Only new and resized cells may move, and new cells keep a site clear on
+  # either side. In run H's revision 2 a new cell set against a routed flop
+  # left its SE pin with no access point (DRT-1231), which no reroute mends.
+  # With resized cells padded as well, revision 2 could not be legalized in
+  # run N (DPL-0036).
   set held {}
   set padded_names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![info exists kept($name)] || [lindex $kept($name) 0] ne [[$inst getMaster] getName]} {
+    if {![info exists kept($name)]} {
       dict set padded_names $name 1
-    } else {
+    } elseif {[lindex $kept($name) 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
