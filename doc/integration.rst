@@ -313,9 +313,14 @@ flat must have that file, or set the same outside delays against its own
 clock arrivals.
 
 The ECO stage writes the netlist, DEF and parasitics whether or not its repair
-succeeds, and ``reports/eco.rpt`` says which. In run L both revisions' views
-were built from ECO stages that completed both their passes (run K), and the
-GDS files were streamed again with the wire-end overlay.
+succeeds, and ``reports/eco.rpt`` says which pass they come from, or that
+they are the finished layout's. In run L both revisions' views were built
+from ECO stages that completed both their passes (run K), and the GDS files
+were streamed again with the wire-end overlay. Run K's stage wrote its layout
+after the extraction, which drops the router's minimum-area patches, so run
+L's databases and GDS files lack them and fail the routing and DRC checks.
+The stage now writes each pass's layout before extracting it
+(``runs/eco_passes.rst``).
 
 Figures that rest on the arrays are estimates, because the fakeram7 macros
 have only a typical Liberty view, read unchanged at SS and FF with a 10%

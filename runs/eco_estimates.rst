@@ -191,7 +191,7 @@ minimum-area marker in its first six tiles, where run L's final layout had
 several thousand in each tile. Single steps were then tried on run J's finished database of revision 1 in a
 session of their own. Removing the fill and an incremental global route kept
 all 211,736 patches, and an incremental detailed route after one cell was
-resized kept 211,734. So one pass keeps them, and the loss comes with the
-second pass, most likely from the second detailed route in the same OpenROAD
-session. The second pass has to run in a session of its own, or go, and the
-ECO stage and the sign-off have to be run again.
+resized kept 211,734. The loss was then put down to the second detailed
+route in the same session. Runs M and N showed that it comes from the
+extraction, after which run K's stage wrote its views
+(``eco_passes.rst``).
