@@ -181,3 +181,53 @@ were the whole of both failures, and the rows ``slc_slice:routing`` and
 ``slc_slice:drc`` are removed from ``signoff/pending``. Both checks judged
 pass 2's layout, which a stage run now would refuse, and pass 1's layout,
 which it would keep, was not checked.
+
+Revision 2
+----------
+
+Commit a27c4fe stopped revision 2's first pass in legalization::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+With 321 new and 72 resized cells each wanting a free site on either side,
+and every other cell held in place, the legalizer found no room at 56%.
+Commit bdf96dd pads new cells only, as run K did, and the stage then ran on
+revision 2's finished layout of run N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Finished layout
+     - After pass 1
+   * - Setup at SS (ps)
+     - -105.0
+     - -73.5
+   * - Hold at SS and FF (ps)
+     - +11.0, +0.8
+     - +10.0, +6.4
+   * - Slew pins over the limit
+     - 116
+     - 25
+   * - Clock spread over the clk sinks at SS and FF (ps)
+     - 85, 62
+     - 79, 50
+   * - Minimum-area patches
+     - 216,504
+     - 217,169
+   * - Router violations
+     - 0
+     - 0
+
+Pass 1 trimmed 63 balancing chains, moved 62 registers to earlier taps, and
+added 321 cells, resized 72 and removed 63. Its detailed route took 1,906 s.
+Run K's first pass had reached -88.0 ps. The worst path is still the bank
+read chain from ``u_data_banks.bg_capture0_reg`` and ``bg_capture1_reg``
+into ``u_line_buffers.fill_rxdat_staged``. Pass 2 read pass 1's views
+and found hold at +12.3 ps at SS and +5.1 ps at FF on the written
+parasitics, against +10.0 and +6.4 ps in pass 1's own session.
+
+The sign-off's routing check on pass 1's layout
+(``signoff run signoff/slc_slice_r2.toml --only routing``, 954 s) passed
+every item, against 62,644 markers in run L, and ``slc_slice_r2:routing`` is
+removed from ``signoff/pending``.
