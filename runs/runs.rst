@@ -347,6 +347,55 @@ ideal clocks before the tree, and hold at FF after it.
      - 43,134 (with macros, placed, own check)
      - `eco_estimates <eco_estimates.rst>`_
 
+   * - M, ECO passes in sessions of their own
+     - 1305050 without the padding of resized cells (finished layouts of
+       run J)
+     - ECO stage; three detailed routes of the first pass stopped at
+       DRT-1231, views written unpatched
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - no route
+     - not measured
+     - `eco_passes <eco_passes.rst>`_
+
+   * - M, revision 2
+     - as above
+     - ECO stage up to its detailed route, cut off by the end of the session
+     - 0.0 (estimate before routing)
+     - not extracted
+     - +5.9 at FF (estimate before routing)
+     - 0
+     - no route
+     - not measured
+     - `eco_passes <eco_passes.rst>`_
+
+   * - N, from an empty build folder
+     - fd93816 to the finished layout; ECO stage at 6d9f477
+     - ECO stage (two passes, stopped in the third); routing and DRC checks
+       of the sign-off on pass 2's layout
+     - -39.3 finished; -26.9 after pass 1; -134.8 after pass 2 (flow,
+       extracted)
+     - -0.10 after pass 1; -7.47 after pass 2
+     - +6.4 at FF, +27.7 at SS
+     - 0
+     - 0 in the sign-off's routing check; DRC no rule beyond a stock block's
+     - not measured
+     - `eco_passes <eco_passes.rst>`_
+
+   * - N, revision 2
+     - fd93816 to the finished layout; ECO stage at bdf96dd
+     - ECO stage, passes 1 and 2 kept, pass 3 cut off; routing and DRC checks
+       of the sign-off on pass 1's layout
+     - -105.0 finished; -73.5 after pass 1; -50.0 after pass 2 (flow, extracted)
+     - -3.14 finished; -0.85 after pass 1; -0.19 after pass 2
+     - +5.1 at FF after pass 2
+     - 0
+     - 0 in the sign-off's routing check; DRC no rule beyond a stock block's
+     - not measured
+     - `eco_passes <eco_passes.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
 of run L in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
