@@ -196,10 +196,20 @@ foreach iterm $root_loads {
   $iterm disconnect
 }
 set hub_net [trunk_chain $clock_net [list $pin_x $pin_y] [list $hub_x $hub_y] clk_spine]
+
+# The branches start on a grid of 6 um around the hub, five to a row. With
+# every first buffer at the hub, 17 BUFx16f stood within 4 um of each other
+# and gave revision 2 its worst static drop.
+set hub_pitch [expr {6.0 * $dbu}]
+set branch 0
 set tap_nets {}
 dict for {tile point} $taps {
-  set tap_net [trunk_chain $hub_net [list $hub_x $hub_y] $point clk_tap$tile]
+  set column [expr {$branch % 5 - 2}]
+  set row [expr {$branch / 5 - 1}]
+  set start [list [expr {$hub_x + $column * $hub_pitch}] [expr {$hub_y + $row * $hub_pitch}]]
+  set tap_net [trunk_chain $hub_net $start $point clk_tap$tile]
   dict set tap_nets $tile $tap_net
+  incr branch
 }
 
 # ungated sinks by tile
