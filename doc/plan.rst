@@ -479,8 +479,12 @@ The trunk starts at a buffer beside the ``clk`` pin, which sits on the south
 edge in the channel west of bank 1, near the middle of the edge. A spine runs
 north up that channel to a hub at the middle height of the taps, and a branch
 runs from the hub to each tap, first along the channel and then across, with a
-BUFx16f every 120 um at most. Every branch starts with its own buffer at the hub,
-so the hub drives short wires only. The last buffer of a branch is the tap
+BUFx16f every 120 um at most. Every branch starts with its own buffer near the
+hub, on a grid of 6 um pitch and five columns centred on the spine's end.
+The channel there is about 17 um wide, so legalization pulls the outer
+columns in to its edges. In revision 1 of run O the 16 first buffers and the
+spine's last one stand over 141 to 156 um by 126 to 145 um, no more than two
+of them side by side, and the hub net spans about 30 um. The last buffer of a branch is the tap
 buffer, which drives the tile's gates and one buffer for its ungated
 registers. Trunk nets
 other than the tap nets get a rule of double spacing on M4 to M7, which keeps
@@ -865,13 +869,14 @@ analysis of the macros alone, with the cells left out, this took the worst tag
 drop to 74% (VDD) and 80% (VSS) of its value on the grid of run H, at ten M7
 tracks over the column.
 
-The clock's root buffers draw the most current in one place. The tree stage
-leaves the spine's last buffer and the first buffer of each of the 16 taps,
-all BUFx16f, within about 4 um of each other, and in run L's revision 2 the
-rails under them dropped 14.1 mV on VSS (2.012%). They must be spread before
-the trunk is routed. Moving them in the ECO stage reroutes the 16 trunk nets
-across the die through finished wiring, and in run N that stopped the
-detailed route (``runs/eco_passes.rst``).
+The clock's root buffers draw the most current in one place. Up to run N
+the tree stage left the spine's last buffer and the first buffer of each
+tap's branch, all BUFx16f, within about 4 um of each other, and in run L's
+revision 2 the rails under them dropped 14.1 mV on VSS (2.012%). Moving them
+in the ECO stage reroutes the trunk nets across the die through finished
+wiring, and in run N that stopped the detailed route
+(``runs/eco_passes.rst``). The tree stage therefore places the branches'
+first buffers on the grid described under Trunk, before anything is routed.
 
 Timing
 ------
