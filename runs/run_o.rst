@@ -54,13 +54,13 @@ Stages
      - 4,146
    * - fill and extraction
      - 250
-     - 
+     - 214
    * - ECO stage, three passes
      - 5,705
-     - 
+     - 6,910
    * - GDS and views
      - 330
-     - 
+     - 344
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,111 @@ The worst path of revision 1 after pass 2 ran from
 buffers, through the select fan-out and an AO22x2 driving 18.7 fF in 178 ps,
 and three AO221 bank links into ``u_line_buffers.fill_rxdat_staged[21]_reg``,
 clocked at 472 ps. Pass 3 resized nine cells on such paths.
+
+Revision 2's passes read the same in their own sessions and in the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision 2
+     - Setup SS (ps)
+     - Hold SS, FF (ps)
+     - Slew pins
+     - Cells added, resized, removed
+     - Patches
+   * - Finished layout
+     - -95.9
+     - +8.4, +5.4
+     - 144
+     - 
+     - 215,751
+   * - Pass 1
+     - -89.0
+     - +8.0, +5.5
+     - 3
+     - 312, 71, 13
+     - 216,413
+   * - Pass 2
+     - -67.7
+     - +7.6, +5.6
+     - 1
+     - 23, 52, 0
+     - 216,385
+   * - Pass 3
+     - -48.8
+     - +7.6, +5.6
+     - 1
+     - 7, 19, 0
+     - 216,425
+
+Sign-off
+--------
+
+``make REVISION=N signoff-level SIGNOFF_FLAGS="--record -j 6"`` ran the whole
+sign-off and the own checks of each revision on the views above. Three
+sign-offs at once (revision 1's second among them) took the machine to
+42 GB of memory and 14 GB of swap, and revision 1's first whole run took
+6,072 s.
+
+Revision 1's first run passed 27 checks and failed only on the pending row
+``slc_slice:slack``, under which nothing failed::
+
+    FAIL  slack        42 of 43 items passed, 2241 s
+            fail pending/*: nothing fails under the pending row slc_slice:slack: remove the row
+    SIGNOFF FAIL slc_slice (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The row was removed (commit 2bdb5f1) and the whole sign-off was run again on
+the same build, and gave the project's first SIGNOFF PASS::
+
+    PASS  slack        42 of 42 items passed, 2680 s
+    SIGNOFF PASS slc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Revision 2's whole run ended ``SIGNOFF FAIL slc_slice_r2 (not signed off): 26
+passed; failed: ir; open: slack, electrical``. Its drop was 1.59%, within
+the limit, so ir failed only on the pending row ``slc_slice_r2:ir``, which
+is removed. ``make check-pins`` found 1,522 west, east and south pins
+unchanged and 108 north pins in order on the final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Revision 1
+     - Revision 2
+   * - Setup at SS, TT, FF (func)
+     - +0.27, +135.2, +193.4 ps
+     - -48.8 ps at SS, 43 endpoints
+   * - Hold at FF (func and shift)
+     - +9.1 ps
+     - +1.6 ps
+   * - Slew pins over the limit
+     - 0
+     - 1 (330 ps at ``wire42067/A``)
+   * - Static IR drop
+     - 1.59% (11.1 mV)
+     - 1.59% (11.1 mV)
+   * - Port-register skew, clock slew at TT
+     - 33.1 ps, 57.4 ps
+     - 34.5 ps, 46.8 ps
+   * - Skew over every clk sink, SS, TT, FF (own check)
+     - 61.9, 57.8, 61.5 ps
+     - 64.6, 52.3, 51.8 ps
+   * - Idle power (own check)
+     - 14.4%
+     - 13.5%
+   * - DRC windows, rules beyond a stock block's
+     - 173 of 864, none
+     - 154 of 768, none
+
+Revision 1's drop fell from 1.74% (run L) to 1.59%, and revision 2's from
+2.012% to 1.59%, with the root buffers on the grid. Revision 2's worst
+setup path now starts at ``u_data_banks.bg_capture0_reg`` and runs through
+the bank selects and the three AO221 bank links, as in runs L and N. Its
+launching registers sit behind the data banks' balancing buffers, and the
+ECO stage may clock them at most 70 ps before the latest clock pin, since
+the skew target is 80 ps. Three ECO designs (runs L, N and O) have now
+missed it, by 54.7, 50.0 (flow) and 48.8 ps.
+
+Not run: one ``make signoff`` in one go from an empty build folder. The
+steps above took about seven hours of the machine, longer than a session
+leaves for it.

@@ -396,7 +396,30 @@ ideal clocks before the tree, and hold at FF after it.
      - not measured
      - `eco_passes <eco_passes.rst>`_
 
+   * - O, from an empty build folder, root buffers on a grid
+     - 22333c0 (flow); sign-off at 2bdb5f1
+     - whole sign-off twice, own checks: SIGNOFF PASS on the second
+     - +0.27 at SS (sign-off); -51.5 finished, +0.3 after three ECO passes
+       (flow)
+     - 0.0
+     - +9.1 at FF (sign-off)
+     - 0
+     - 0 in the sign-off's routing check; DRC no rule beyond a stock block's
+     - 43,069 (with macros, placed, own check)
+     - `run_o <run_o.rst>`_
+
+   * - O, revision 2
+     - as above
+     - whole sign-off, own checks, kept pins: open slack and electrical
+     - -48.8 at SS (sign-off); -95.9 finished (flow)
+     - -0.69
+     - +1.6 at FF (sign-off)
+     - 0
+     - 0 in the sign-off's routing check; DRC no rule beyond a stock block's
+     - 43,161 (with macros, placed, own check)
+     - `run_o <run_o.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
-of run L in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
+of run O in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
 stage and AW slots rows give setup at placement and after the tree.
