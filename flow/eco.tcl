@@ -152,52 +152,95 @@ proc trim_chain {chain cut} {
   }
 }
 
-# Registers that launch failing paths take their clock from higher up the
-# buffers above their leaf, as far as the setup paths into them and the hold
-# paths out of them allow. In run K's revision 2 the worst path started at a
-# register clocked 100 ps after its capture register, below eight chain
-# buffers, with 630 ps of setup slack at its input and 74 ps of hold at its
-# output. The clock moves by its shift at SS, which is larger than at FF, and
-# is held against the worst hold slack of either corner. No register comes
-# more than 70 ps before the latest clock pin, which leaves 10 ps of the skew
-# target to routing. Only registers that share their leaf with others move,
-# so that no buffer is left without a load.
-set skew_margin 10.0
-set skew_budget 70.0
+# rising arrival at a clock pin in one corner
+proc corner_arrival {pin corner} {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set arrival 0
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set arrival [expr {max($arrival, [$path arrival])}]
+    }
+  }
+  $paths finish
+  return [expr {$arrival * 1e12}]
+}
 
-proc skew_taps {} {
-  global skew_margin skew_budget
-  sta::find_timing
+proc main_clock_sinks {} {
   set sinks [all_registers -clock clk -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend sinks [lindex [get_pins [$inst getName]/clk] 0]
     }
   }
-  set floor [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {sink_arrival $pin}]] * 1e12 - $skew_budget}]
-  set taps {}
+  return $sinks
+}
+
+# worst hold slack through a pin in each corner
+proc hold_by_corner {pin} {
+  global corners
+  set slacks {}
+  foreach corner $corners {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay min -through $pin -scenes $corner] {
+      set slack [get_property $path slack]
+    }
+    dict set slacks $corner $slack
+  }
+  return $slacks
+}
+
+proc setup_slack_of_inputs {cell} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup]} {
+      set slack [expr {min($slack, $setup)}]
+    }
+  }
+  return $slack
+}
+
+# Registers that launch failing paths take their clock from higher up the
+# buffers above their leaf, as far as the setup paths into them and the hold
+# paths out of them allow. In run K's revision 2 the worst path started at a
+# register clocked 100 ps after its capture register, below eight chain
+# buffers, with 630 ps of setup slack at its input and 74 ps of hold at its
+# output. Hold is held corner by corner, since a step up the tree is about
+# twice as long at SS as at FF. In run O's revision 2 the launch register of
+# the worst path had 32 ps of hold at FF, against a step of 25 ps at SS and
+# 13 ps at FF, and did not move. No register comes more than 70 ps before the
+# latest clock pin, which leaves 10 ps of the skew target to routing. A leaf
+# buffer left without a load is removed.
+set skew_margin 10.0
+set skew_budget 70.0
+
+proc skew_taps {} {
+  global skew_margin skew_budget corners
+  sta::find_timing
+  set floor [expr {[tcl::mathfunc::max {*}[lmap pin [main_clock_sinks] {corner_arrival $pin ss}]] - $skew_budget}]
+  set failing {}
   foreach output [all_registers -clock clk -output_pins] {
     set launch [get_property $output slack_max]
     if {![string is double -strict $launch] || $launch >= 0} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $output]]
+    lappend failing [get_full_name $output] $launch
+  }
+  set taps {}
+  foreach {output_name launch} $failing {
+    set output [get_pins $output_name]
+    set cell [get_cells -of_objects $output]
+    set inst [sta::sta_to_db_inst $cell]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set hold [get_property $output slack_min]
-    set capture 1e9
-    foreach pin [get_pins -of_objects [get_cells -of_objects $output]] {
-      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
-      set setup [get_property $pin slack_max]
-      if {[string is double -strict $setup]} {
-        set capture [expr {min($capture, $setup)}]
-      }
-    }
-    set allowed [expr {min($capture, $hold) - $skew_margin}]
+    set hold [hold_by_corner $output]
+    set capture [expr {[setup_slack_of_inputs $cell] - $skew_margin}]
 
     set clock_iterm [$inst findITerm CLK]
-    set leaf_net [$clock_iterm getNet]
-    set sinks [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] < 2} continue
-    set arrival [expr {[sink_arrival [get_pins [$inst getName]/CLK]] * 1e12}]
-    set driver [[output_pin $leaf_net] getInst]
+    set clock_pin [get_pins [$inst getName]/CLK]
+    foreach corner $corners {
+      set arrival($corner) [corner_arrival $clock_pin $corner]
+    }
+    set driver [[output_pin [$clock_iterm getNet]] getInst]
     set tap ""
     while {[string match BUF* [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
@@ -205,11 +248,17 @@ proc skew_taps {} {
       if {$upper eq ""} break
       set upper_pin [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]]
       set upper [$upper getInst]
-      set upper_arrival [expr {[sink_arrival $upper_pin] * 1e12}]
-      set shift [expr {$arrival - $upper_arrival}]
-      if {$upper_arrival < $floor || $shift > $allowed} break
+      set fits 1
+      foreach corner $corners {
+        set upper_arrival($corner) [corner_arrival $upper_pin $corner]
+        set shift($corner) [expr {$arrival($corner) - $upper_arrival($corner)}]
+        if {[dict get $hold $corner] - $shift($corner) < $skew_margin} {
+          set fits 0
+        }
+      }
+      if {$upper_arrival(ss) < $floor || $shift(ss) > $capture || !$fits} break
       set tap $net
-      if {$shift >= 2.0 - $launch} break
+      if {$shift(ss) >= 2.0 - $launch} break
       set driver $upper
     }
     if {$tap ne ""} {
@@ -217,6 +266,100 @@ proc skew_taps {} {
     }
   }
   return $taps
+}
+
+# A buffer whose output drives nothing goes, and so on up the tree.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && ![llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]]} {
+    set driver [output_pin $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Registers that capture failing paths take their clock later, through
+# buffers of their own beside them, as far as the hold paths into them and the
+# setup paths out of them allow. In run O's revision 2 the worst path (-48.8 ps
+# at SS) ended at a fill staging register clocked 39 ps before the latest
+# clock pin, with 127 ps of hold at its input and 738 ps of setup at its
+# output. No register comes more than 70 ps after the earliest clock pin.
+set delay_master BUFx2_ASAP7_75t_L
+set delay_stages 3
+
+proc skew_delays {} {
+  global skew_margin skew_budget delay_master delay_stages
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
+  sta::find_timing
+  set ceiling [expr {[tcl::mathfunc::min {*}[lmap pin [main_clock_sinks] {corner_arrival $pin ss}]] + $skew_budget}]
+  set failing {}
+  foreach clock_pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $clock_pin]
+    set capture [setup_slack_of_inputs $cell]
+    if {$capture >= 0} continue
+    lappend failing [get_full_name $cell] $capture
+  }
+  set added 0
+  foreach {cell_name capture} $failing {
+    set cell [get_cells $cell_name]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+    set launch 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set launch [expr {min($launch, $slack)}]
+      }
+    }
+    set clock_pin [get_pins $cell_name/CLK]
+    set start [corner_arrival $clock_pin ss]
+    set room [expr {min($ceiling - $start, $hold - $skew_margin, $launch - $skew_margin)}]
+    set clock_iterm [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $delay_stages} {incr stage} {
+      set leaf_net [$clock_iterm getNet]
+      set name clkskew_[incr added]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $leaf_net
+      [output_pin $buffer] connect $net
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      estimate_changed_nets
+      sta::find_timing
+      set delay [expr {[corner_arrival $clock_pin ss] - $start}]
+      # A removed buffer left the worst slack at -739.6 ps, on no path,
+      # until the arrivals were found again.
+      if {$delay > $room} {
+        $clock_iterm disconnect
+        $clock_iterm connect $leaf_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr added -1
+        sta::arrivals_invalid
+        break
+      }
+      if {$delay >= 2.0 - $capture} break
+    }
+  }
+  return $added
 }
 
 # An ECO mends what routing left: hold, slew and capacitance, and setup. After
@@ -367,10 +510,16 @@ proc repair_pass {pass fix_setup} {
   estimate_changed_nets
   set taps [skew_taps]
   foreach {iterm net} $taps {
+    set leaf_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
+    remove_unloaded_buffers $leaf_net
   }
+  sta::arrivals_invalid
   puts $report "pass $pass: registers clocked earlier for setup [expr {[llength $taps] / 2}]"
+  estimate_changed_nets
+  set delays [skew_delays]
+  puts $report "pass $pass: clock buffers added for later capture $delays"
   flush $report
 
   # scan_en nets are repaired with the case lifted, since it hides them.
