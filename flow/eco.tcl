@@ -306,6 +306,7 @@ proc skew_delays {} {
     lappend failing [get_full_name $cell] $capture
   }
   set added 0
+  set serial 0
   foreach {cell_name capture} $failing {
     set cell [get_cells $cell_name]
     set inst [sta::sta_to_db_inst $cell]
@@ -332,7 +333,11 @@ proc skew_delays {} {
     lassign [$inst getLocation] x y
     for {set stage 0} {$stage < $delay_stages} {incr stage} {
       set leaf_net [$clock_iterm getNet]
-      set name clkskew_[incr added]
+
+      # names left by earlier passes are skipped
+      while {[$block findInst clkskew_[incr serial]] ne "NULL"} {}
+      set name clkskew_$serial
+      incr added
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -353,6 +358,7 @@ proc skew_delays {} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         incr added -1
+        incr serial -1
         sta::arrivals_invalid
         break
       }
