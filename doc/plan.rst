@@ -970,10 +970,19 @@ flop can leave one of its pins with no access point for the router.
 
 Before its repairs, each pass moves the clock pin of a register that
 launches a failing path to a buffer higher up its leaf's branch (useful
-skew). The move is bounded by the setup slack into the register and the hold
-slack out of it, less 10 ps, and no register may come more than 70 ps before
-the latest clock pin. The clock shift counted is the one at SS, which is
-larger than at FF, against the worst hold slack of either corner.
+skew). The move is bounded by the setup slack into the register, less 10 ps,
+and by the hold slack out of it, which must stay at 10 ps or more in each
+corner. A step up the tree is about twice as long at SS as at FF, so the hold
+slack is judged corner by corner. A leaf buffer that the move leaves without a
+load is removed. No register may come more than 70 ps before the latest clock
+pin.
+
+A register that captures a failing path then takes its clock later, through
+one to three BUFx2 cells of its own placed beside it. The delay is bounded
+by the hold slack into the register and the setup slack out of it, each less
+10 ps, and no register may come more than 70 ps after the earliest clock pin.
+Both bounds leave 10 ps of the 80 ps skew target to the routing of the moved
+clock pins. Each BUFx2 adds about 17 ps at SS.
 
 Link credits
 ------------

@@ -419,7 +419,30 @@ ideal clocks before the tree, and hold at FF after it.
      - 43,161 (with macros, placed, own check)
      - `run_o <run_o.rst>`_
 
+   * - P, ECO with useful skew at both ends, on run O's finished layouts
+     - 24ee222 (ECO; earlier stages as run O)
+     - whole sign-off, own checks: SIGNOFF PASS
+     - +0.11 at SS (sign-off); -51.5 finished, +0.1 after two ECO passes
+       (flow)
+     - 0.0
+     - +9.2 at FF (sign-off)
+     - 0
+     - 0 in the sign-off's routing check; DRC no rule beyond a stock block's
+     - 43,069 (with macros, placed, own check)
+     - `run_p <run_p.rst>`_
+
+   * - P, revision 2
+     - as above
+     - whole sign-off, own checks, kept pins: open slack and electrical (SIGNOFF OPEN, 27 passed)
+     - -20.0 at SS (sign-off); -95.9 finished (flow)
+     - -0.23
+     - +4.1 at FF (sign-off)
+     - 0
+     - 0 in the sign-off's routing check; DRC no rule beyond a stock block's
+     - 43,165 (with macros, placed, own check)
+     - `run_p <run_p.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
-of run O in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
+of run P in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
 stage and AW slots rows give setup at placement and after the tree.
