@@ -67,7 +67,7 @@
       "+test=reset_main",
       "+test=reset_reg",
       "+test=registers",
-      "+test=review +verilator+rand+reset+2"
+      "+test=review +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/interface.rst",

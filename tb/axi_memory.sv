@@ -82,10 +82,15 @@ module axi_memory
   bit           first_beats_first;
   int           gather_reads;
   int           gather_timeout;
+  bit           hold_aw;
+  bit           hold_ar;
+  bit           errors_on_both_beats;
+  bit           b_with_read_error;
 
   // results
   int           reads_outstanding;
   int           reads_outstanding_max;
+  int           errors_together;
 
   burst_t       reads [$];
   burst_t       writes [$];
@@ -134,7 +139,12 @@ module axi_memory
     first_beats_first = 0;
     gather_reads = 0;
     gather_timeout = 200;
+    hold_aw = 0;
+    hold_ar = 0;
+    errors_on_both_beats = 0;
+    b_with_read_error = 0;
     reads_outstanding_max = 0;
+    errors_together = 0;
     now = 0;
     reset_edges = 0;
     awready = 1'b0;
@@ -327,7 +337,7 @@ module axi_memory
       beat_second = 0;
       beat_driven = 1;
       if (beat_burst.error) begin
-        axi_errors_sent++;
+        axi_errors_sent += errors_on_both_beats ? 2 : 1;
       end
     end else if (started.size() > 0) begin
       choice = $urandom_range(started.size() - 1, 0);
@@ -466,8 +476,10 @@ module axi_memory
     logic next_awready;
     logic next_wready;
     logic next_arready;
+    bit error_beat_next;
 
     now++;
+    error_beat_next = 0;
     aw = {awid, awaddr, awlen, awsize, awburst, awprot};
     ar = {arid, araddr, arlen, arsize, arburst, arprot};
     w = {wdata, wstrb, wlast};
@@ -488,6 +500,9 @@ module axi_memory
       cycles_up++;
       if (cycles_up > SETTLE_CYCLES) begin
         check_channels(aw, ar, w);
+      end
+      if (bvalid && bready && bresp[1] && rvalid && rready && rresp[1]) begin
+        errors_together++;
       end
 
       // requests from the slice
@@ -520,7 +535,7 @@ module axi_memory
         entry_end(response_current.id);
         response_active = 0;
       end
-      if (!response_active) begin
+      if (!response_active && !b_with_read_error) begin
         index = pick_due(responses);
         if (index >= 0) begin
           response_current = responses[index];
@@ -556,7 +571,7 @@ module axi_memory
           rid <= AXI_ID_W'(beat_burst.id);
           rdata <= beat_second ? data[511:256] : data[255:0];
           rlast <= beat_second;
-          rresp <= beat_second && beat_burst.error ? SLVERR : 2'b00;
+          rresp <= (beat_second || errors_on_both_beats) && beat_burst.error ? SLVERR : 2'b00;
         end else begin
           rvalid <= 1'b0;
         end
@@ -578,7 +593,7 @@ module axi_memory
             read_active = 1;
             read_second = 0;
             if (read_current.error) begin
-              axi_errors_sent++;
+              axi_errors_sent += errors_on_both_beats ? 2 : 1;
             end
           end
         end
@@ -588,18 +603,36 @@ module axi_memory
           rid <= AXI_ID_W'(read_current.id);
           rdata <= read_second ? data[511:256] : data[255:0];
           rlast <= read_second;
-          rresp <= read_second && read_current.error ? SLVERR : 2'b00;
+          rresp <= (read_second || errors_on_both_beats) && read_current.error ? SLVERR : 2'b00;
+          error_beat_next = read_second && read_current.error;
         end else begin
           rvalid <= 1'b0;
+        end
+      end
+
+      // a held write response goes out beside the last beat of a read that carries an error, a
+      // beat the slice must take at once
+      if (b_with_read_error && !response_active && error_beat_next) begin
+        index = pick_due(responses);
+        if (index >= 0) begin
+          response_current = responses[index];
+          responses.delete(index);
+          response_active = 1;
+          if (response_current.error) begin
+            axi_errors_sent++;
+          end
+          bvalid <= 1'b1;
+          bid <= AXI_ID_W'(response_current.id);
+          bresp <= response_current.error ? SLVERR : 2'b00;
         end
       end
 
       next_awready = $urandom_range(99, 0) < ready_percent;
       next_wready = $urandom_range(99, 0) < ready_percent;
       next_arready = $urandom_range(99, 0) < ready_percent;
-      awready <= next_awready;
+      awready <= next_awready && !hold_aw;
       wready <= next_wready;
-      arready <= next_arready;
+      arready <= next_arready && !hold_ar;
     end
   end
 

@@ -109,7 +109,9 @@ module chi_mesh
   bit           data_gaps;
   bit           forget_shared;
   bit           varied_answers;
+  bit           dataless_answers;
   bit           hold_comp_ack [holding_key_t];
+  int           late_comp_ack [holding_key_t];
   bit           give_up_on_snoop [holding_key_t];
 
   // results
@@ -171,6 +173,7 @@ module chi_mesh
     data_gaps = 0;
     forget_shared = 0;
     varied_answers = 0;
+    dataless_answers = 0;
     now = 0;
     reset_edges = 0;
     rxreq_flitpend = 1'b0;
@@ -406,6 +409,10 @@ module chi_mesh
     end
   endfunction
 
+  function automatic int comp_ack_lateness(holding_key_t slot);
+    return late_comp_ack.exists(slot) ? late_comp_ack[slot] : 0;
+  endfunction
+
   function automatic int random_delay(int limit);
     if (limit <= 0) begin
       return 0;
@@ -475,7 +482,7 @@ module chi_mesh
       ack.flit.txnid = beat0_flit.dbid;
       ack.flit.srcid = t.srcid;
       ack.flit.tgtid = node_id;
-      ack.ready_cycle = now + random_delay(comp_ack_delay_max);
+      ack.ready_cycle = now + random_delay(comp_ack_delay_max) + comp_ack_lateness(slot);
       ack.after = AFTER_COMP_ACK;
       ack.key = key;
       ack.line = t.line;
@@ -607,7 +614,7 @@ module chi_mesh
     ack.flit.txnid = flit.dbid;
     ack.flit.srcid = t.srcid;
     ack.flit.tgtid = node_id;
-    ack.ready_cycle = now + random_delay(comp_ack_delay_max);
+    ack.ready_cycle = now + random_delay(comp_ack_delay_max) + comp_ack_lateness(golden.holding(t.cluster, t.line));
     ack.after = AFTER_COMP_ACK;
     ack.key = key;
     ack.line = t.line;
@@ -696,7 +703,7 @@ module chi_mesh
       answer_data.line = line;
       answer_data.entry = int'(flit.txnid);
       // a unique holder may keep a shared copy or not, and send clean data or not
-      with_data = held_now == HOLD_UD || (held_now == HOLD_UC && (flit.opcode == SNP_SHARED || varied_answers) && !(varied_answers && $urandom_range(1, 0) == 0));
+      with_data = held_now == HOLD_UD || (held_now == HOLD_UC && !dataless_answers && (flit.opcode == SNP_SHARED || varied_answers) && !(varied_answers && $urandom_range(1, 0) == 0));
       keep_shared = flit.opcode == SNP_SHARED && held_now != HOLD_I && !(varied_answers && held_now != HOLD_SC && $urandom_range(3, 0) == 0);
       if (give_up_on_snoop.exists(golden.holding(c, line))) begin
         keep_shared = 0;

@@ -93,6 +93,14 @@ module reg_driver
     cfg_req <= 1'b0;
   endtask
 
+  // fields that are don't-care while cfg_req stays low
+  task automatic rest(input bit write, input logic [7:0] addr, input logic [31:0] wdata);
+    cfg_req = 1'b0;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+  endtask
+
   // the first edge waited for is the one that samples the new cfg_req
   task automatic wait_ack(input logic level, output logic [31:0] rdata, output bit ok, input int limit = LONG_WAIT);
     ok = 0;

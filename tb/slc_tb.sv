@@ -7,6 +7,7 @@ module slc_tb;
   localparam real REG_PERIOD_NS = 10.0;
   localparam real WATCHDOG_NS = 400000.0;
   localparam real REVIEW_WATCHDOG_NS = 1000000.0;
+  localparam real REVIEW_REG_CLK_DELAY_NS = 2.5;
   localparam int QUIET_TIMEOUT = 20000;
   localparam int TX_RSP = 0;
   localparam int TX_SNP = 1;
@@ -259,9 +260,14 @@ module slc_tb;
     end
   end
 
+  // In the review run reg_clk's first edge comes at 10 ns, 9.5 ns after clk's, so that the clk half
+  // is out of reset before the register half has seen an edge.
   initial begin
     reg_clk = 1'b0;
     #(REG_PERIOD_NS / 4.0);
+    if ($test$plusargs("test=review")) begin
+      #(REVIEW_REG_CLK_DELAY_NS);
+    end
     forever begin
       #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
     end
@@ -1721,7 +1727,9 @@ module slc_tb;
     u_mesh.data_gaps = 0;
     u_mesh.forget_shared = 0;
     u_mesh.varied_answers = 0;
+    u_mesh.dataless_answers = 0;
     u_mesh.hold_comp_ack.delete();
+    u_mesh.late_comp_ack.delete();
     u_mesh.give_up_on_snoop.delete();
     u_memory.ready_percent = 100;
     u_memory.read_latency_min = 4;
@@ -1735,6 +1743,10 @@ module slc_tb;
     u_memory.interleave = 0;
     u_memory.first_beats_first = 0;
     u_memory.gather_reads = 0;
+    u_memory.hold_aw = 0;
+    u_memory.hold_ar = 0;
+    u_memory.errors_on_both_beats = 0;
+    u_memory.b_with_read_error = 0;
   endtask
 
   // these live in the module because Verilator loses a task's own variables in the processes it forks
@@ -1764,27 +1776,36 @@ module slc_tb;
 
   task automatic review_body(int index);
     case (index)
-      0: review_power_up();
-      1: review_reset_mid_traffic();
-      2: review_eviction_overtake_filter();
-      3: review_eviction_overtake_victim();
-      4: review_snoop_waits_every_ack();
-      5: review_eviction_waits_every_ack();
-      6: review_false_tag_discarded_write();
-      7: review_false_tag_write_state_i();
-      8: review_false_tag_clean_snoop();
-      9: review_unique_hit_sharer();
-      10: review_unique_hit_sharer_refill();
-      11: review_miss_interleave();
-      12: review_miss_stream();
+      0: review_power_up_without_request();
+      1: review_power_up();
+      2: review_reset_mid_traffic();
+      3: review_eviction_overtake_filter();
+      4: review_eviction_overtake_victim();
+      5: review_snoop_waits_every_ack();
+      6: review_eviction_waits_every_ack();
+      7: review_false_tag_discarded_write();
+      8: review_false_tag_write_state_i();
+      9: review_false_tag_clean_snoop();
+      10: review_unique_hit_sharer();
+      11: review_unique_hit_sharer_refill();
+      12: review_miss_interleave();
+      13: review_miss_stream();
+      14: review_no_way_snooped_reads();
+      15: review_shared_snoop_final_state_i();
+      16: review_read_shared_passes_waiting();
+      17: review_axi_counts_at_transfer();
+      18: review_axi_errors_same_cycle();
       default: fail($sformatf("no review case %0d", index));
     endcase
   endtask
 
+  // power_up_without_request runs first, because it needs the power-up state of the register port
   task automatic test_review();
-    string names [13] = '{"power_up", "reset_mid_traffic", "eviction_overtake_filter", "eviction_overtake_victim",
-      "snoop_waits_every_ack", "eviction_waits_every_ack", "false_tag_discarded_write", "false_tag_write_state_i",
-      "false_tag_clean_snoop", "unique_hit_sharer", "unique_hit_sharer_refill", "miss_interleave", "miss_stream"};
+    string names [19] = '{"power_up_without_request", "power_up", "reset_mid_traffic", "eviction_overtake_filter",
+      "eviction_overtake_victim", "snoop_waits_every_ack", "eviction_waits_every_ack", "false_tag_discarded_write",
+      "false_tag_write_state_i", "false_tag_clean_snoop", "unique_hit_sharer", "unique_hit_sharer_refill",
+      "miss_interleave", "miss_stream", "no_way_snooped_reads", "shared_snoop_final_state_i",
+      "read_shared_passes_waiting", "axi_counts_at_transfer", "axi_errors_same_cycle"};
     error_limit = 200;
     foreach (names[i]) begin
       review_case(i, names[i]);
@@ -2336,6 +2357,273 @@ module slc_tb;
     if (u_memory.reads_outstanding_max <= FILL_BUFFERS) begin
       fail($sformatf("at most %0d AXI reads outstanding in a stream of independent misses", u_memory.reads_outstanding_max));
     end
+    final_checks();
+  endtask
+
+  // The register pins rest at a write of 0x55 to NODE_ID with cfg_req low. rst_n is released after four
+  // clk cycles and reg_rst_n after six reg_clk cycles, so the clk half runs before reg_clk's first edge.
+  // Both resets fall just before clk's first edge, since a reset that is low from time zero gives the
+  // synchronizers no edge to act on.
+  task automatic review_power_up_without_request();
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    u_reg.rest(1'b1, REG_NODE_ID, 32'h55);
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.4) rst_n = 1'b1;
+    repeat (6) @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.3) reg_rst_n = 1'b1;
+    wait_link();
+    if (u_reg.acks != 0) begin
+      fail($sformatf("%0d cfg_ack pulses after power-up with cfg_req low", u_reg.acks));
+    end
+    expect_configuration("after power-up with cfg_req low");
+  endtask
+
+  // ReadShareds of partition 15, whose mask is 0, that must snoop the unique holder of their line
+  localparam int NO_WAY_REQUESTS = 22;
+  localparam int NO_WAY_WAIT = 3000;
+
+  // Whether these requests can lock the slice up turns on the read latency to the cycle, so the list
+  // runs with memory at 60, 59 and 61 cycles.
+  task automatic review_no_way_snooped_reads();
+    int latencies [3] = '{60, 59, 61};
+    foreach (latencies[i]) begin
+      no_way_reads_once(latencies[i]);
+    end
+  endtask
+
+  task automatic no_way_reads_once(int latency);
+    int at [NO_WAY_REQUESTS] = '{0, 3, 9, 13, 15, 17, 19, 23, 25, 27, 29, 31, 65, 71, 81, 87, 89, 90, 117, 119, 122, 127};
+    int from [NO_WAY_REQUESTS] = '{2, 3, 3, 2, 1, 3, 1, 1, 3, 0, 3, 0, 3, 1, 0, 1, 2, 0, 1, 2, 2, 3};
+    bit unique_read [NO_WAY_REQUESTS] = '{1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0};
+    bit ns [NO_WAY_REQUESTS] = '{1, 0, 1, 0, 0, 0, 0, 0, 1, 1, 0, 1, 1, 0, 0, 0, 1, 1, 1, 0, 1, 0};
+    logic [33:0] addr [NO_WAY_REQUESTS] = '{34'h169197500, 34'h005886c08, 34'h1aeb35200, 34'h231463808, 34'h1df697d00,
+      34'h25ed2e108, 34'h1a7ef4c88, 34'h038d1ed80, 34'h341467a08, 34'h2b2e9a688, 34'h038d1ed80, 34'h169197500,
+      34'h180eb3688, 34'h231463808, 34'h1df697d00, 34'h25ed2e108, 34'h009efb600, 34'h341467a08, 34'h009efb600,
+      34'h005886c08, 34'h180eb3688, 34'h1df697d00};
+    logic [14:0] keys [$];
+    logic [14:0] key;
+    logic [31:0] status;
+    line_key_t line;
+    longint start;
+    int open;
+    int errors_before;
+
+    errors_before = errors;
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd15, 32'h00);
+    cycles(300);
+
+    // AR to first R beat, and snoop to answer, counted from pins to pins
+    u_memory.read_latency_min = latency - 1;
+    u_memory.read_latency_max = latency - 1;
+    u_mesh.answer_delay_min = 15;
+    u_mesh.dataless_answers = 1;
+    for (int ch = 0; ch < 3; ch++) begin
+      u_mesh.credit_return_delay[ch] = 4;
+    end
+
+    start = u_mesh.now + 4;
+    for (int i = 0; i < NO_WAY_REQUESTS; i++) begin
+      line.ns = ns[i];
+      line.addr = addr[i];
+      keys.push_back(u_mesh.request_as(from[i], cluster_id[from[i]], unique_read[i] ? REQ_READ_UNIQUE : REQ_READ_SHARED,
+                                       line, 4'd15, 1'b0, 1'b0, start + at[i]));
+    end
+    open = NO_WAY_REQUESTS;
+    while (open > 0 && u_mesh.now < start + at[NO_WAY_REQUESTS - 1] + NO_WAY_WAIT) begin
+      @(posedge clk);
+      open = 0;
+      foreach (keys[i]) begin
+        open += int'(!u_mesh.answered(keys[i]));
+      end
+    end
+    if (open > 0) begin
+      u_reg.read(REG_STATUS, status);
+      fail($sformatf("memory at %0d cycles: %0d of %0d requests on partition 15 unanswered %0d cycles after the last one arrived, STATUS %h",
+                     latency, open, NO_WAY_REQUESTS, NO_WAY_WAIT, status));
+    end
+
+    // a miss on partition 0 must get through as well
+    line = line_at(1'b0, 'h2c80, 'h66);
+    key = u_mesh.request(0, REQ_READ_SHARED, line, 4'd0);
+    for (int i = 0; i < NO_WAY_WAIT && !u_mesh.answered(key); i++) begin
+      @(posedge clk);
+    end
+    if (!u_mesh.answered(key)) begin
+      fail($sformatf("memory at %0d cycles: ReadShared miss of %s on partition 0 unanswered after %0d cycles", latency, line_name(line), NO_WAY_WAIT));
+    end
+    if (errors == errors_before) begin
+      wait_quiet("reads on a partition that cannot allocate");
+      final_checks();
+    end
+  endtask
+
+  // the snooped owner gives up its copy, with SnpResp I, SnpRespData I or SnpRespData I_PD
+  task automatic review_shared_snoop_final_state_i();
+    string answers [3] = '{"SnpResp I", "SnpRespData I", "SnpRespData I_PD"};
+    line_key_t line;
+    logic [14:0] key;
+    logic [2:0] resp;
+    logic [3:0] targets;
+    chi_snp_t snoop;
+    bit seen;
+
+    reset_all();
+    for (int kind = 0; kind < 3; kind++) begin
+      line = line_at(1'b0, 'h2d00 + kind, 'h68 + kind);
+      transact(0, REQ_READ_UNIQUE, line, 4'd0, resp);
+      expect_resp(resp, RESP_UC, "ReadUnique miss with no other holder");
+      if (kind == 2) begin
+        u_mesh.store(0, line);
+      end
+      u_mesh.dataless_answers = kind == 0;
+      u_mesh.give_up_on_snoop[golden.holding(0, line)] = 1;
+      transact(1, REQ_READ_SHARED, line, 4'd0, resp);
+      expect_resp(resp, RESP_SC, $sformatf("ReadShared that snooped an owner answering %s", answers[kind]));
+      u_mesh.give_up_on_snoop.delete();
+      u_mesh.dataless_answers = 0;
+      if (golden.state(0, line) != HOLD_I) begin
+        fail($sformatf("bench error: snooped owner holds %s, not I", hold_name(golden.state(0, line))));
+      end
+
+      // only cluster 1 holds the line now
+      seen = 0;
+      targets = '0;
+      key = u_mesh.request(2, REQ_READ_UNIQUE, line, 4'd0);
+      for (int i = 0; i < QUIET_TIMEOUT && !u_mesh.done(key); i++) begin
+        @(posedge clk);
+        snoop = chi_snp_t'(chi_txsnp_flit);
+        if (chi_txsnp_flitv && snoop.opcode == SNP_UNIQUE && snoop.ns == line.ns && snoop.addr == line.addr) begin
+          seen = 1;
+          targets = snoop.targets;
+        end
+      end
+      wait_done(key, "ReadUnique after the owner gave up its copy");
+      if (!seen) begin
+        fail($sformatf("no SnpUnique for the ReadUnique of %s, which cluster 1 holds SC", line_name(line)));
+      end else if (targets != 4'b0010) begin
+        fail($sformatf("SnpUnique of %s has targets %b after the owner answered SnpShared with %s, expected 0010",
+                       line_name(line), targets, answers[kind]));
+      end
+    end
+    final_checks();
+  endtask
+
+  // cluster 1's ReadShared arrives while cluster 0's still reads memory, and cluster 0 sends its
+  // CompAck 300 cycles after its CompData
+  task automatic review_read_shared_passes_waiting();
+    line_key_t line;
+    logic [14:0] first_key;
+    logic [14:0] second_key;
+    longint ready;
+
+    reset_all();
+    cycles(300);
+    u_memory.read_latency_min = 40;
+    u_memory.read_latency_max = 40;
+    line = line_at(1'b0, 'h2e00, 'h6c);
+    u_mesh.late_comp_ack[golden.holding(0, line)] = 300;
+    ready = u_mesh.now + 4;
+    first_key = u_mesh.request_as(0, cluster_id[0], REQ_READ_SHARED, line, 4'd0, 1'b0, 1'b0, ready);
+    second_key = u_mesh.request_as(1, cluster_id[1], REQ_READ_SHARED, line, 4'd0, 1'b0, 1'b0, ready + 1);
+    wait_answered(first_key, "first ReadShared");
+    for (int i = 0; i < QUIET_TIMEOUT && !u_mesh.done(first_key) && !u_mesh.answered(second_key); i++) begin
+      @(posedge clk);
+    end
+    if (!u_mesh.answered(second_key)) begin
+      fail($sformatf("ReadShared of %s by cluster 1 still unanswered when cluster 0 sent its CompAck, 300 cycles after its CompData",
+                     line_name(line)));
+    end
+    wait_quiet("ReadShared behind a ReadShared that awaits its CompAck");
+    final_checks();
+  endtask
+
+  // AR and AW are counted when they transfer on the pins, so a clear before the transfer keeps the count
+  task automatic review_axi_counts_at_transfer();
+    line_key_t dirty;
+    line_key_t fresh;
+    logic [14:0] key;
+    logic [2:0] resp;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd15, 32'h00);
+    dirty = line_at(1'b0, 'h2f00, 'h70);
+    fresh = line_at(1'b0, 'h2f01, 'h71);
+    transact(0, REQ_READ_UNIQUE, dirty, 4'd0, resp);
+    u_mesh.store(0, dirty);
+    wait_quiet("dirty line");
+
+    // AW held back
+    u_reg.write(REG_COUNT0 + 8'(EV_AXI_WRITE), 32'd0);
+    axi_writes_seen = 0;
+    u_memory.hold_aw = 1;
+    key = u_mesh.request(0, REQ_WRITE_BACK_FULL, dirty, 4'd15);
+    cycles(50);
+    if (axi_awvalid !== 1'b1) begin
+      fail("bench error: no AW waiting on the pins 50 cycles after a WriteBackFull that no way can take");
+    end
+    u_reg.expect_value(REG_COUNT0 + 8'(EV_AXI_WRITE), 32'd0, "AXI writes while the AW waits for axi_awready");
+    u_reg.write(REG_COUNT0 + 8'(EV_AXI_WRITE), 32'd0);
+    u_memory.hold_aw = 0;
+    wait_quiet("AW let go");
+    u_reg.expect_value(REG_COUNT0 + 8'(EV_AXI_WRITE), 32'd1, "AXI writes at idle, after a clear before the AW transfer");
+
+    // AR held back
+    u_reg.write(REG_COUNT0 + 8'(EV_AXI_READ), 32'd0);
+    axi_reads_seen = 0;
+    u_memory.hold_ar = 1;
+    key = u_mesh.request(1, REQ_READ_SHARED, fresh, 4'd0);
+    cycles(50);
+    if (axi_arvalid !== 1'b1) begin
+      fail("bench error: no AR waiting on the pins 50 cycles after a ReadShared miss");
+    end
+    u_reg.expect_value(REG_COUNT0 + 8'(EV_AXI_READ), 32'd0, "AXI reads while the AR waits for axi_arready");
+    u_reg.write(REG_COUNT0 + 8'(EV_AXI_READ), 32'd0);
+    u_memory.hold_ar = 0;
+    wait_quiet("AR let go");
+    u_reg.expect_value(REG_COUNT0 + 8'(EV_AXI_READ), 32'd1, "AXI reads at idle, after a clear before the AR transfer");
+    final_checks();
+  endtask
+
+  // a B error in the cycle of an R error beat, after a WriteBackFull to memory and a ReadShared miss
+  task automatic review_axi_errors_same_cycle();
+    line_key_t dirty;
+    line_key_t fresh;
+    logic [14:0] key;
+    logic [2:0] resp;
+    longint ready;
+    int together;
+
+    reset_all();
+    write_register(REG_PART_MASK0 + 8'd15, 32'h00);
+    dirty = line_at(1'b0, 'h3000, 'h74);
+    fresh = line_at(1'b0, 'h3001, 'h75);
+    transact(0, REQ_READ_UNIQUE, dirty, 4'd0, resp);
+    u_mesh.store(0, dirty);
+    wait_quiet("dirty line");
+    u_reg.write(REG_COUNT0 + 8'(EV_AXI_ERROR), 32'd0);
+    axi_errors_sent = 0;
+
+    together = u_memory.errors_together;
+    u_memory.read_error_every = 1;
+    u_memory.write_error_every = 1;
+    u_memory.errors_on_both_beats = 1;
+    u_memory.b_with_read_error = 1;
+    u_memory.read_latency_min = 60;
+    u_memory.read_latency_max = 60;
+    ready = u_mesh.now + 4;
+    key = u_mesh.request_as(0, cluster_id[0], REQ_WRITE_BACK_FULL, dirty, 4'd15, 1'b0, 1'b0, ready);
+    key = u_mesh.request_as(1, cluster_id[1], REQ_READ_SHARED, fresh, 4'd0, 1'b0, 1'b0, ready);
+    wait_quiet("write and read answered with errors");
+    if (u_memory.errors_together == together) begin
+      fail("bench error: the B error did not come in the cycle of an R error beat");
+    end
+    u_reg.expect_value(REG_COUNT0 + 8'(EV_AXI_ERROR), 32'd3, "AXI errors after two R error beats and a B error in the cycle of one");
     final_checks();
   endtask
 
