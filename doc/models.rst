@@ -111,8 +111,10 @@ Reads take their fill buffers as the RTL does. Memory returns read bursts in
 AR order, as with the RTL's single ARID, and a read sends its AR without a
 buffer. While a read is outstanding, a free fill buffer is held for read data
 ahead of any entry that asks for one, and the first beat of the oldest burst
-takes it. An entry that took a buffer for a snoop that can return data gives
-it back before its AR when no data came.
+takes it. An entry that needs a buffer of each kind takes both in one step.
+An entry that took a buffer for a snoop that can return data gives the fill
+buffer back before its AR when no data came, and gives back a writeback buffer
+that no dirty data reached once its snoops are answered.
 
 The model has the sizes below. As in the RTL, a request from the queue issues
 only with three free entries and a replay with two, whatever its opcode and
@@ -166,21 +168,19 @@ stand, with rumur 2025.02.02 and four threads.
 ==========  ============  ============  ======  ==========
 Model       States        Rules fired   Time    Result
 ==========  ============  ============  ======  ==========
-messages    7,238,749     28,505,844    64 s    no error
-pipeline    5,507,792     19,544,198    226 s   no error
+messages    7,238,749     28,505,844    67 s    no error
+pipeline    5,515,343     19,567,190    195 s   no error
 ==========  ============  ============  ======  ==========
 
-The machine was shared with other runs, at a load of 18 to 29 on its 15
-cores. Under that load the pipeline model took 282 s when run alone, and its
-previous version, in which a read took its fill buffer before the AR
-(5,360,014 states), took 287 s against 195 s on a quieter machine. The
-pipeline model therefore has little margin to the 300 s limit on a busy
-machine.
+The machine was shared with a layout run and testbench builds, at a load of
+about 4 to 15 on its 15 cores. An earlier version of the pipeline model took
+282 s at a load of 18 to 29, so the pipeline model has little margin to the
+300 s limit on a busy machine.
 
 Generating and compiling the two verifiers takes about two more minutes,
 most of it for the pipeline model.
 
-All 31 covers were hit. The design review's fixes, the findings below and the
+All 32 covers were hit. The design review's fixes, the findings below and the
 pipeline model's ordering rules were checked by undoing each one in a copy of
 the model. Each copy failed.
 
@@ -202,9 +202,14 @@ finding 5 below undone (earlier pipeline model, 3 entries)  deadlock
 fill buffer kept through the read's AR (pipeline model)     deadlock
 ==========================================================  ==============================================
 
-One part of the RTL's rule was undone without a failure. When a filter
+Two parts of the RTL's rules were undone without a failure. When a filter
 eviction that still waits is not given a new dirty SLC victim of its line, the
 pipeline model finds no error, so at this size that part is a precaution.
+When an entry that needs both buffers takes them one at a time, the pipeline
+model also finds no error (5,519,714 states), because with one buffer of each
+kind no second entry can hold the other buffer. The stall that this rule
+prevents needs several buffers of each kind, and the testbench's ``review``
+run reaches it through the ports.
 
 Findings
 --------
@@ -280,7 +285,8 @@ and the RTL must make the same ones or show an equivalent.
   and dirty snooped data is forwarded as UD_PD.
 * A ReadShared that snoops a unique holder claims a free way at lookup and
   fills whatever data it receives. Without a free way it takes a writeback
-  buffer as well as a fill buffer before snooping.
+  buffer and a fill buffer in the same cycle before snooping, and gives the
+  writeback buffer back when the snoop is answered without dirty data.
 * A write that claims a way and then receives data with state I releases the
   way. The message model releases it at once. In the RTL this needs a tag
   rewrite, which the entry makes by being replayed once.

@@ -219,8 +219,10 @@ The pipeline model checks these rules cycle by cycle (see `Protocol models
    a full match could make two waiting requests wait for each other.
 4. A ReadShared passes, rather than waits for, an entry that only awaits the
    CompAck of a ReadShared answered SC, because no cluster then holds the line
-   unique and nothing needs a snoop. A later request matches both entries, so
-   it waits for both CompAcks whatever order they arrive in.
+   unique and nothing needs a snoop. A ReadShared that already waits drops
+   such an entry from its vector when the entry reaches that point. A later
+   request of another opcode matches both entries, so it waits for both
+   CompAcks whatever order they arrive in.
 5. The head issues only if the tracker has free entries for itself and for the
    evictions it may cause (one filter eviction and one dirty SLC victim), and,
    for a read, if the TXDAT credits held, less the beats promised to reads in
@@ -256,6 +258,15 @@ pass of the entry through the pipeline rereads the tag row and writes the way
 valid, with its dirty bit. If the data is discarded, or is clean snoop data,
 no install pass is made, the way is left invalid and its lock is released, so
 a later request misses rather than hitting another line's data.
+
+A ReadShared that snoops a unique holder records both clusters in the filter
+at lookup, because the holder's final state is known only from its answer.
+When the holder answers with state I (SnpResp I, or SnpRespData I or I_PD), a
+release pass of the entry through the pipeline rereads the filter row and
+clears the holder's presence bit, as an Evict from that cluster would. The
+pass touches neither the tags nor the pseudo-LRU bits, and writes nothing if
+the line has left the filter meanwhile. The entry becomes passable (rule 4)
+and retires only after its release pass.
 
 A ReadUnique that hits a line that other clusters hold cannot use the fixed
 hit slots, because its data must wait for the snoop answers. Its fixed-slot
@@ -305,7 +316,11 @@ and feed the data banks and TXDAT. Writeback buffers hold only data (SLC
 victims, dirty eviction data, and write or snoop data that the SLC cannot keep)
 on its way to AXI W, and one is freed when its W beats are accepted. An entry
 picks its buffer before it sends CompDBIDResp or a snoop that can return data,
-and no buffer is reserved at issue. RXDAT can write one beat into a fill buffer
+and no buffer is reserved at issue. A ReadShared that snoops a unique holder
+on a partition that cannot allocate needs one buffer of each kind, and takes
+both in the same cycle, so no entry holds one buffer while it waits for the
+other. A writeback buffer that no dirty data reached is freed once the snoops
+are answered. RXDAT can write one beat into a fill buffer
 and one into a writeback buffer in the same cycle. Every buffer write is
 registered at the buffers and lands a cycle after it is presented, which no
 reader sees, because a beat is read no sooner than two cycles after its write.
@@ -318,11 +333,13 @@ reads in AR order and gives each burst to the oldest one. A read takes its fill
 buffer only when the first beat of its burst arrives, so the four buffers do
 not limit the reads in flight. Up to two free buffers are held for the next
 bursts while reads are outstanding, and ``axi_rready`` is raised for a first
-beat only against a held buffer. Read data therefore never waits for a buffer
-that waits for read data, and back-to-back bursts need no gap. A snoop that can
-return data still takes its buffer before the snoop is sent. If no data is
-kept, the buffer is freed before the AR, and the read then takes a buffer like
-any other.
+beat only against a held buffer. A snoop that can return data still takes its
+buffer before the snoop is sent. If no data is kept, the buffer is freed
+before the AR, and the read then takes a buffer like any other. An entry
+waiting for read data therefore holds no buffer, and every entry holding a
+fill buffer finishes with it without further read data, so read data never
+waits for a buffer that waits for read data, and back-to-back bursts need no
+gap.
 
 
 Clocks, resets and modes

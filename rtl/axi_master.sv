@@ -69,6 +69,8 @@ module axi_master
   output logic                  b_error,
 
   output logic                  responses_due,
+  output logic                  ar_transfer,
+  output logic                  aw_transfer,
   output logic                  busy
 );
 
@@ -355,8 +357,21 @@ module axi_master
     end
   end
 
+  // address transfers on the pins, for the event counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_transfer <= 1'b0;
+      aw_transfer <= 1'b0;
+    end else begin
+      ar_transfer <= axi_arvalid && axi_arready;
+      aw_transfer <= axi_awvalid && axi_awready;
+    end
+  end
+
   // busy
   assign busy = axi_arvalid
+    || ar_transfer
+    || aw_transfer
     || ar_held
     || axi_awvalid
     || aw_held

@@ -3,6 +3,7 @@ module reg_port
 (
   input  logic                        reg_clk,
   input  logic                        reg_rst_n,
+  input  logic                        reg_rst_n_pin,
   input  logic                        clk,
   input  logic                        rst_n,
 
@@ -19,6 +20,7 @@ module reg_port
   output logic [CLUSTERS-1:0][6:0]    cluster_id,
   output logic [PARTITIONS-1:0][7:0]  part_mask,
   input  logic [EVENT_COUNTERS-1:0]   events,
+  input  logic                        error_pair,
   input  logic                        slice_busy,
   input  logic [5:0]                  entries_in_use
 );
@@ -66,6 +68,7 @@ module reg_port
   // after a reg_clk reset done_sync restarts low; the clk half has dropped done long before the next forward,
   // since reset_sync holds the reset for two reg_clk edges and the clk half needs four clk cycles
   logic forward_sync;
+  logic reg_up;
   logic done_q;
   logic main_up;
 
@@ -74,6 +77,15 @@ module reg_port
     .rst_n (1'b1),
     .d     (forward_q),
     .q     (forward_sync)
+  );
+
+  // the reg_rst_n pin as the clk half sees it. forward_q holds its power-up value until reg_clk has had an
+  // edge in reset, which may come after rst_n is released, so the clk half takes no forward while the pin is low.
+  sync_2ff u_reg_up_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (reg_rst_n_pin),
+    .q     (reg_up)
   );
 
   sync_2ff u_done_sync (
@@ -118,8 +130,8 @@ module reg_port
   logic [7:0]  access_addr;
   logic [7:0]  access_wdata;
 
-  assign access_start = forward_sync && !access_pending && !done_q;
-  assign access_replay = replay_due && forward_sync && !main_up && settle_count == '1;
+  assign access_start = forward_sync && reg_up && !access_pending && !done_q;
+  assign access_replay = replay_due && forward_sync && reg_up && !main_up && settle_count == '1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,30 +201,47 @@ module reg_port
   end
 
   // event counters
-  // each counter is two halves, and the carry into the upper half is taken from a flag set one count early,
-  // to keep a 32-bit carry chain out of the cycle
+  // each counter is two halves, and the carry into the upper half is taken from flags set one count early,
+  // to keep a 32-bit carry chain out of the cycle. The error counter can step by two, when an R beat and
+  // a B response both carry an error.
   logic [EVENT_COUNTERS-1:0]        events_q;
+  logic                             error_pair_q;
+  logic [EVENT_COUNTERS-1:0]        count_double;
+  logic [EVENT_COUNTERS-1:0][15:0]  count_step;
   logic [EVENT_COUNTERS-1:0][15:0]  count_low;
   logic [EVENT_COUNTERS-1:0][15:0]  count_high;
   logic [EVENT_COUNTERS-1:0]        low_full;
+  logic [EVENT_COUNTERS-1:0]        low_near;
+
+  always_comb begin
+    for (int i = 0; i < EVENT_COUNTERS; i++) begin
+      count_double[i] = i == EV_AXI_ERROR && error_pair_q;
+      count_step[i] = count_double[i] ? 16'd2 : 16'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       events_q <= '0;
+      error_pair_q <= 1'b0;
       count_low <= '0;
       count_high <= '0;
       low_full <= '0;
+      low_near <= '0;
     end else begin
       events_q <= events;
+      error_pair_q <= error_pair;
       for (int i = 0; i < EVENT_COUNTERS; i++) begin
         if (count_clear[i]) begin
           count_low[i] <= '0;
           count_high[i] <= '0;
           low_full[i] <= 1'b0;
+          low_near[i] <= 1'b0;
         end else if (events_q[i]) begin
-          count_low[i] <= count_low[i] + 16'd1;
-          low_full[i] <= count_low[i] == 16'hfffe;
-          if (low_full[i]) begin
+          count_low[i] <= count_low[i] + count_step[i];
+          low_full[i] <= count_low[i] == 16'hffff - count_step[i];
+          low_near[i] <= count_low[i] == 16'hfffe - count_step[i];
+          if (low_full[i] || (count_double[i] && low_near[i])) begin
             count_high[i] <= count_high[i] + 16'd1;
           end
         end

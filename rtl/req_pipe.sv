@@ -33,8 +33,9 @@ module req_pipe
   input  logic [PARTITIONS-1:0][7:0] part_mask,
   input  logic [CLUSTERS-1:0][6:0]   cluster_id,
 
-  // second cycle, for the filter
-  output logic                       s1_live,
+  // second and third cycles, for the filter
+  output logic                       filter_s1_live,
+  output logic                       filter_look_valid,
   output logic [5:0]                 s1_opcode,
 
   // lookup results, third cycle
@@ -62,6 +63,7 @@ module req_pipe
 );
 
   localparam logic [1:0] REPLAY_LOOKUP = 2'd0;
+  localparam logic [1:0] REPLAY_RELEASE = 2'd1;
   localparam logic [1:0] REPLAY_INSTALL = 2'd2;
 
   // tag entry: valid, dirty, ns, tag PA[39:13], two zero bits
@@ -113,6 +115,7 @@ module req_pipe
   chi_req_t   issue_req;
   logic       issue_lookup;
   logic       issue_install;
+  logic       issue_release;
 
   assign issue_blocked = issue_history[0] || issue_history[2] || init_active || !filter_ready;
 
@@ -129,6 +132,7 @@ module req_pipe
   assign issue_key = '{ns: issue_req.ns, addr: issue_req.addr};
   assign issue_lookup = issue_valid && (!replay_valid || replay_kind == REPLAY_LOOKUP);
   assign issue_install = issue_valid && replay_valid && replay_kind == REPLAY_INSTALL;
+  assign issue_release = issue_valid && replay_valid && replay_kind == REPLAY_RELEASE;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -141,6 +145,7 @@ module req_pipe
   // stage 1: rows read
   logic       s1_valid;
   logic       s1_install;
+  logic       s1_release;
   logic [2:0] s1_install_way;
   logic       s1_install_dirty;
   chi_req_t   s1_req;
@@ -150,9 +155,11 @@ module req_pipe
     if (!unit_rst_n) begin
       s1_valid <= 1'b0;
       s1_install <= 1'b0;
+      s1_release <= 1'b0;
     end else begin
       s1_valid <= issue_lookup;
       s1_install <= issue_install;
+      s1_release <= issue_release;
     end
   end
 
@@ -171,7 +178,11 @@ module req_pipe
     s1_install_dirty <= replay_dirty;
   end
 
+  // a release pass goes through the filter alone and drops its requester from the line's presence
+  logic s1_live;
+
   assign s1_live = s1_valid && !issue_chained;
+  assign filter_s1_live = s1_live || s1_release;
   assign s1_opcode = s1_req.opcode;
 
   // cluster of the requester, lowest match wins, none is cluster 0
@@ -297,6 +308,7 @@ module req_pipe
   // stage 2: decisions and new rows
   logic       look_hit_dirty;
   logic       look_install;
+  logic       look_release;
   logic       look_install_dirty;
   logic [2:0] look_touch_way;
   logic [3:0][63:0] look_rows;
@@ -310,14 +322,18 @@ module req_pipe
     if (!unit_rst_n) begin
       look_valid <= 1'b0;
       look_install <= 1'b0;
+      look_release <= 1'b0;
     end else begin
       look_valid <= s1_live;
       look_install <= s1_install;
+      look_release <= s1_release;
     end
   end
 
+  assign filter_look_valid = look_valid || look_release;
+
   always_ff @(posedge clk) begin
-    if (s1_valid || s1_install) begin
+    if (s1_valid || s1_install || s1_release) begin
       look_install_dirty <= s1_install_dirty;
       look_opcode <= s1_req.opcode;
       look_self <= s1_self;
@@ -502,6 +518,7 @@ module req_pipe
     .rdata (tag_rdata[3])
   );
 
-  assign busy = init_active || |issue_history || s1_valid || s1_install || look_valid || look_install || write_valid;
+  assign busy = init_active || |issue_history || s1_valid || s1_install || s1_release || look_valid || look_install ||
+                look_release || write_valid;
 
 endmodule

@@ -187,7 +187,11 @@ module slc_slice
   logic [6:0]                 node_id;
   logic [CLUSTERS-1:0][6:0]   cluster_id;
   logic [PARTITIONS-1:0][7:0] part_mask;
+  logic [EVENT_COUNTERS-1:0]  tracker_events;
   logic [EVENT_COUNTERS-1:0]  events;
+  logic                       error_pair;
+  logic                       ar_transfer;
+  logic                       aw_transfer;
   logic                       slice_busy;
   logic [5:0]                 entries_in_use;
   logic                       entries_active;
@@ -231,7 +235,8 @@ module slc_slice
   logic      credits_ok;
   logic [WAYS-1:0] lock_mask;
   logic      filter_ready;
-  logic      s1_live;
+  logic      filter_s1_live;
+  logic      filter_look_valid;
   logic [5:0] s1_opcode;
 
   // lookup results
@@ -527,7 +532,8 @@ module slc_slice
     .lock_mask         (lock_mask),
     .part_mask         (part_mask),
     .cluster_id        (cluster_id),
-    .s1_live           (s1_live),
+    .filter_s1_live    (filter_s1_live),
+    .filter_look_valid (filter_look_valid),
     .s1_opcode         (s1_opcode),
     .look_valid        (look_valid),
     .look_opcode       (look_opcode),
@@ -554,9 +560,9 @@ module slc_slice
     .rst_n              (rst_n_sync),
     .issue_valid        (issue_valid),
     .issue_key          (issue_key),
-    .s1_live            (s1_live),
+    .s1_live            (filter_s1_live),
     .s1_opcode          (s1_opcode),
-    .look_valid         (look_valid),
+    .look_valid         (filter_look_valid),
     .look_opcode        (look_opcode),
     .s1_self            (s1_self),
     .look_self          (look_self),
@@ -665,7 +671,8 @@ module slc_slice
     .b_valid            (b_valid),
     .b_id               (b_id),
     .b_error            (b_error),
-    .events             (events),
+    .events             (tracker_events),
+    .error_pair         (error_pair),
     .entries_active     (entries_active),
     .entries_in_use     (entries_in_use),
     .buffers_busy       (buffers_busy),
@@ -776,14 +783,24 @@ module slc_slice
     .b_id             (b_id),
     .b_error          (b_error),
     .responses_due    (axi_responses_due),
+    .ar_transfer      (ar_transfer),
+    .aw_transfer      (aw_transfer),
     .busy             (axi_master_busy)
   );
+
+  // AXI address transfers are counted at the pins
+  always_comb begin
+    events = tracker_events;
+    events[EV_AXI_READ] = ar_transfer;
+    events[EV_AXI_WRITE] = aw_transfer;
+  end
 
   assign slice_busy = entries_active | req_valid | buffers_busy | !filter_ready;
 
   reg_port u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n_sync),
+    .reg_rst_n_pin  (reg_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
     .cfg_req        (cfg_req),
@@ -796,6 +813,7 @@ module slc_slice
     .cluster_id     (cluster_id),
     .part_mask      (part_mask),
     .events         (events),
+    .error_pair     (error_pair),
     .slice_busy     (slice_busy),
     .entries_in_use (entries_in_use)
   );

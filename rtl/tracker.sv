@@ -107,6 +107,7 @@ module tracker
 
   // status
   output logic [EVENT_COUNTERS-1:0] events,
+  output logic                      error_pair,
   output logic                      entries_active,
   output logic [5:0]                entries_in_use,
   output logic                      buffers_busy,
@@ -122,6 +123,7 @@ module tracker
   localparam logic [1:0] KIND_SLC_VICTIM = 2'd2;
 
   localparam logic [1:0] REPLAY_LOOKUP = 2'd0;
+  localparam logic [1:0] REPLAY_RELEASE = 2'd1;
   localparam logic [1:0] REPLAY_INSTALL = 2'd2;
 
   localparam logic [1:0] DEST_DISCARD = 2'd0;
@@ -237,6 +239,8 @@ module tracker
   logic [N-1:0]            old_dirty;
   logic [N-1:0]            install_todo;
   logic [N-1:0]            install_busy;
+  logic [N-1:0]            release_todo;
+  logic [N-1:0]            release_busy;
   logic [N-1:0]            install_dirty;
   logic [N-1:0]            lock;
   logic [N-1:0][2:0]       way;
@@ -255,6 +259,7 @@ module tracker
   logic [N-1:0] ar_cancel;
   logic [N-1:0] fill_drop;
   logic [N-1:0] install_request;
+  logic [N-1:0] release_request;
 
   // free entries, picked a cycle ahead
   logic [N-1:0]   free;
@@ -318,6 +323,7 @@ module tracker
   line_key_t      issue_key;
   logic [EB-1:0]  replay_index;
   logic           issue_install;
+  logic           issue_release;
   logic [EB-1:0]  issue_entry;
   logic [EB-1:0]  filter_victim_entry;
   logic [EB-1:0]  slc_victim_entry;
@@ -325,6 +331,7 @@ module tracker
   assign issue_new = issue_valid && !issue_replay;
   assign issue_lookup = issue_valid && (!issue_replay || replay_kind == REPLAY_LOOKUP);
   assign issue_install = issue_valid && issue_replay && replay_kind == REPLAY_INSTALL;
+  assign issue_release = issue_valid && issue_replay && replay_kind == REPLAY_RELEASE;
   assign issue_req = issue_replay ? replay_req : req_head;
   assign issue_key = '{ns: issue_req.ns, addr: issue_req.addr};
   assign issue_read = issue_req.opcode == REQ_READ_SHARED || issue_req.opcode == REQ_READ_UNIQUE;
@@ -352,7 +359,8 @@ module tracker
   logic           s3_hold;
   logic [EB-1:0]  s3_entry;
   logic [2:0]     install_stage;
-  logic [EB-1:0]  install_entry [3];
+  logic [2:0]     release_stage;
+  logic [EB-1:0]  pass_entry [3];
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -364,19 +372,21 @@ module tracker
     end
   end
 
-  // an install pass writes its tag row in the fourth cycle
+  // an install pass writes its tag row, and a release pass its filter row, in the fourth cycle
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       install_stage <= '0;
+      release_stage <= '0;
     end else begin
       install_stage <= {install_stage[1:0], issue_install};
+      release_stage <= {release_stage[1:0], issue_release};
     end
   end
 
   always_ff @(posedge clk) begin
-    install_entry[0] <= replay_index;
-    install_entry[1] <= install_entry[0];
-    install_entry[2] <= install_entry[1];
+    pass_entry[0] <= replay_index;
+    pass_entry[1] <= pass_entry[0];
+    pass_entry[2] <= pass_entry[1];
   end
 
   always_ff @(posedge clk) begin
@@ -622,27 +632,36 @@ module tracker
   // replay candidate, registered a cycle ahead
   logic [EB-1:0] replay_next;
 
-  // install passes are registered before the pick, and one just issued is masked so that it
-  // is not offered twice
+  // install and release passes are registered before the pick, and one just issued is masked so
+  // that it is not offered twice. An entry with both goes to install first.
   logic [N-1:0] install_ready;
+  logic [N-1:0] release_ready;
+  logic [N-1:0] release_only;
+  logic [N-1:0] pass_ready;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       install_ready <= '0;
+      release_ready <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
         install_ready[i] <= install_request[i] && !(issue_install && issue_entry == EB'(i));
+        release_ready[i] <= release_request[i] && !(issue_release && issue_entry == EB'(i));
       end
     end
   end
 
+  assign release_only = release_ready & ~install_ready;
+  assign pass_ready = replay_ready | install_ready | release_ready;
+
   // an eviction may send a ready entry back to waiting in this cycle, or in the next for a dirty
   // slc victim, so no replay is offered until it has
-  assign replay_next = first_index(replay_ready | install_ready);
+  assign replay_next = first_index(pass_ready);
 
   // replay fields picked through and-or trees
   logic [N-1:0] replay_pick;
   logic         replay_lookup;
+  logic         replay_install;
   logic [2:0]   replay_pick_way;
   logic         replay_pick_dirty;
   logic [3:0]   replay_pick_part;
@@ -651,10 +670,23 @@ module tracker
   logic [7:0]   replay_pick_txnid;
   logic [6:0]   replay_pick_srcid;
 
-  assign replay_pick = first_one_hot(replay_ready | install_ready);
+  assign replay_pick = first_one_hot(pass_ready);
+
+  // a release pass carries the snooped cluster as its requester, as an Evict of its own would
+  logic [N-1:0][6:0] holder_id;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      holder_id[i] = '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        holder_id[i] = holder_id[i] | (snp_targets[i][c] ? cluster_id[c] : 7'd0);
+      end
+    end
+  end
 
   always_comb begin
     replay_lookup = 1'b0;
+    replay_install = 1'b0;
     replay_pick_way = '0;
     replay_pick_dirty = 1'b0;
     replay_pick_part = '0;
@@ -665,13 +697,14 @@ module tracker
     for (int i = 0; i < N; i++) begin
       if (replay_pick[i]) begin
         replay_lookup = replay_lookup | replay_ready[i];
+        replay_install = replay_install | install_ready[i];
         replay_pick_way = replay_pick_way | way[i];
         replay_pick_dirty = replay_pick_dirty | install_dirty[i];
         replay_pick_part = replay_pick_part | part_id[i];
         replay_pick_key = replay_pick_key | key[i];
-        replay_pick_opcode = replay_pick_opcode | opcode[i];
+        replay_pick_opcode = replay_pick_opcode | (release_only[i] ? REQ_EVICT : opcode[i]);
         replay_pick_txnid = replay_pick_txnid | txnid[i];
-        replay_pick_srcid = replay_pick_srcid | srcid[i];
+        replay_pick_srcid = replay_pick_srcid | (release_only[i] ? holder_id[i] : srcid[i]);
       end
     end
   end
@@ -680,13 +713,13 @@ module tracker
     if (!unit_rst_n) begin
       replay_valid <= 1'b0;
     end else begin
-      replay_valid <= |(replay_ready | install_ready) && !s3_hold && !slc_victim_create && !slc_add_pending;
+      replay_valid <= |pass_ready && !s3_hold && !slc_victim_create && !slc_add_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     replay_index <= replay_next;
-    replay_kind <= replay_lookup ? REPLAY_LOOKUP : REPLAY_INSTALL;
+    replay_kind <= replay_lookup ? REPLAY_LOOKUP : replay_install ? REPLAY_INSTALL : REPLAY_RELEASE;
     replay_way <= replay_pick_way;
     replay_dirty <= replay_pick_dirty;
     replay_req.part_id <= replay_pick_part;
@@ -928,14 +961,24 @@ module tracker
   logic [N-1:0]  wb_grant_entries;
   logic [1:0]    wb_grant_index;
   logic          r_pool_take;
+  logic [N-1:0]  pair_request;
+  logic          fill_open;
+  logic          wb_open;
+  logic          pair_grant;
 
-  // the requests are formed in this cycle, so each entry's grant is one bit of a one-hot pick
-  // rather than a compare with an encoded index
-  assign fill_grant = |fill_request && !(&fill_busy) && !r_pool_take;
-  assign fill_grant_entries = (!(&fill_busy) && !r_pool_take) ? first_one_hot(fill_request) : '0;
+  // an entry that needs both kinds takes them in the same cycle, so that no entry holds one
+  // buffer while it waits for the other. The requests are formed in this cycle, so each
+  // entry's grant is one bit of a one-hot pick rather than a compare with an encoded index.
+  assign fill_open = !(&fill_busy) && !r_pool_take;
+  assign wb_open = !(&wb_busy);
+  assign pair_grant = |pair_request && fill_open && wb_open;
+  assign fill_grant_entries = pair_grant ? first_one_hot(pair_request) :
+                              fill_open ? first_one_hot(fill_request & ~pair_request) : '0;
+  assign wb_grant_entries = pair_grant ? first_one_hot(pair_request) :
+                            wb_open ? first_one_hot(wb_request & ~pair_request) : '0;
+  assign fill_grant = |fill_grant_entries;
   assign fill_grant_index = first_free(fill_busy);
-  assign wb_grant = |wb_request && !(&wb_busy);
-  assign wb_grant_entries = !(&wb_busy) ? first_one_hot(wb_request) : '0;
+  assign wb_grant = |wb_grant_entries;
   assign wb_grant_index = first_free(wb_busy);
 
   // outbound responses and snoops
@@ -1394,6 +1437,7 @@ module tracker
   // response register sits at the west edge
   logic [N-1:0] compack_in;
   logic [N-1:0] snpresp_in;
+  logic         snpresp_invalid;
   logic [3:0]   rsp_cluster;
 
   always_ff @(posedge clk) begin
@@ -1406,6 +1450,10 @@ module tracker
         snpresp_in[i] <= rsp_valid && rsp.opcode == RSP_SNP_RESP && rsp.txnid == 8'(i);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    snpresp_invalid <= rsp.resp == RESP_I;
   end
 
   always_ff @(posedge clk) begin
@@ -1423,8 +1471,10 @@ module tracker
       fill_work[i] = !snoops_done[i] || readout_todo[i] || readout_busy[i] || ar_todo[i] || ar_busy[i] ||
                      compdata_todo[i] || sending[i] || fill_write_todo[i] || fill_write_busy[i] || write_wait[i];
       fill_done[i] = started[i] && has_fill[i] && !fill_work[i];
-      wb_done[i] = started[i] && has_wb[i] && !fill_work[i] && !aw_todo[i];
-      other_work[i] = fill_work[i] || aw_todo[i] || b_wait[i] || rsp_todo[i] || rsp_busy[i] || install_todo[i] || install_busy[i];
+      wb_done[i] = started[i] && has_wb[i] && !aw_todo[i] && snoops_done[i] && !readout_todo[i] && !readout_busy[i] &&
+                   !write_wait[i];
+      other_work[i] = fill_work[i] || aw_todo[i] || b_wait[i] || rsp_todo[i] || rsp_busy[i] || install_todo[i] || install_busy[i] ||
+                      release_todo[i] || release_busy[i];
       retire[i] = started[i] && !other_work[i] && !compack_wait[i];
       passable[i] = started[i] && kind[i] == KIND_REQUEST && opcode[i] == REQ_READ_SHARED && resp[i] == RESP_SC &&
                     !other_work[i] && compack_wait[i];
@@ -1432,9 +1482,11 @@ module tracker
 
       install_request[i] = started[i] && install_todo[i] && !fill_write_todo[i] && !fill_write_busy[i] &&
                            !write_wait[i] && snoops_done[i] && !ar_todo[i] && !ar_busy[i];
+      release_request[i] = started[i] && release_todo[i];
       fill_request[i] = started[i] && need_fill[i] && !has_fill[i] && !ar_busy[i] && !(ar_todo[i] && snoops_done[i]);
       fill_drop[i] = started[i] && has_fill[i] && ar_todo[i] && snoops_done[i] && !snp_data_kept[i];
       wb_request[i] = started[i] && need_wb[i] && !has_wb[i];
+      pair_request[i] = fill_request[i] && wb_request[i];
       snp_request[i] = started[i] && snp_todo[i] && buffers_ready[i];
       rsp_request[i] = started[i] && rsp_todo[i] && buffers_ready[i] && snoops_done[i] && !readout_todo[i] && !readout_busy[i];
       ar_request[i] = started[i] && ar_todo[i] && snoops_done[i] && !has_fill[i] && !snp_data_kept[i];
@@ -1455,17 +1507,20 @@ module tracker
   end
 
   // wait vectors: loaded at issue, cleared entry by entry as entries retire, and added to by
-  // new evictions
+  // new evictions. A waiting ReadShared also drops an earlier ReadShared once that one only
+  // awaits its CompAck, as it would have at issue.
   logic [N-1:0][N-1:0] wait_next;
+  logic [N-1:0]        waits_as_reader;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
+      waits_as_reader[i] = kind[i] == KIND_REQUEST && opcode[i] == REQ_READ_SHARED;
       if (fresh[i]) begin
         wait_next[i] = issue_vector & ~retire;
       end else if (s3_hold && s3_entry == EB'(i)) begin
         wait_next[i] = hold_vector;
       end else begin
-        wait_next[i] = wait_vector[i] & ~retire;
+        wait_next[i] = wait_vector[i] & ~retire & ~(waits_as_reader[i] ? passable : '0);
       end
       for (int j = 0; j < N; j++) begin
         if ((filter_add[i] && s3_entry == EB'(j)) || (slc_add[i] && slc_add_entry == EB'(j))) begin
@@ -1510,6 +1565,8 @@ module tracker
       write_wait <= '0;
       install_todo <= '0;
       install_busy <= '0;
+      release_todo <= '0;
+      release_busy <= '0;
       lock <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
@@ -1546,9 +1603,18 @@ module tracker
           install_todo[i] <= 1'b0;
           install_busy[i] <= 1'b1;
         end
-        if (install_stage[2] && install_entry[2] == EB'(i)) begin
+        if (install_stage[2] && pass_entry[2] == EB'(i)) begin
           install_busy[i] <= 1'b0;
           lock[i] <= 1'b0;
+        end
+
+        // release pass
+        if (issue_release && issue_entry == EB'(i)) begin
+          release_todo[i] <= 1'b0;
+          release_busy[i] <= 1'b1;
+        end
+        if (release_stage[2] && pass_entry[2] == EB'(i)) begin
+          release_busy[i] <= 1'b0;
         end
 
         // issue of a new request or a replay
@@ -1844,6 +1910,12 @@ module tracker
           snp_pending[i] <= snp_pending[i] & ~rsp_cluster;
         end
 
+        // a cluster left in state I by a SnpShared leaves the filter in a release pass
+        if (snp_opcode[i] == SNP_SHARED && ((snpresp_in[i] && snpresp_invalid) ||
+                                            (dat_snoop_entry[i] && dat.resp[1:0] == 2'b00))) begin
+          release_todo[i] <= 1'b1;
+        end
+
         // inbound data
         if (dat_fill_entry[i]) begin
           fill_beats[i][dat_beat] <= 1'b1;
@@ -1959,6 +2031,7 @@ module tracker
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       events <= '0;
+      error_pair <= 1'b0;
       entries_in_use <= '0;
       entries_active <= 1'b0;
     end else begin
@@ -1967,9 +2040,10 @@ module tracker
       events[EV_FILL] <= bank_accept && bg_write && fill_new[bg_entry];
       events[EV_SNOOP] <= txsnp_valid && txsnp_ready;
       events[EV_SF_EVICT] <= filter_victim_create;
-      events[EV_AXI_READ] <= ar_valid && ar_ready;
-      events[EV_AXI_WRITE] <= aw_valid && aw_ready;
+      events[EV_AXI_READ] <= 1'b0;
+      events[EV_AXI_WRITE] <= 1'b0;
       events[EV_AXI_ERROR] <= (r_valid && r_error) || (b_valid && b_error);
+      error_pair <= r_valid && r_error && b_valid && b_error;
       entries_in_use <= valid_count;
       entries_active <= |valid;
     end

@@ -121,11 +121,11 @@ reason = "TgtID of an inbound flit, which the crosspoint has already routed to t
 
 [[allow]]
 what = "unread_input"
-names = ["chi_rxrsp_flit[26]", "chi_rxrsp_flit[27]", "chi_rxrsp_flit[28]", "chi_rxrsp_flit[29]",
+names = ["chi_rxrsp_flit[29]",
   "chi_rxrsp_flit[30]", "chi_rxrsp_flit[31]", "chi_rxrsp_flit[32]", "chi_rxrsp_flit[33]",
   "chi_rxrsp_flit[34]", "chi_rxrsp_flit[35]", "chi_rxrsp_flit[36]", "chi_rxdat_flit[22]",
   "chi_rxdat_flit[23]", "chi_rxdat_flit[24]", "chi_rxdat_flit[25]", "chi_rxdat_flit[26]",
   "chi_rxdat_flit[27]", "chi_rxdat_flit[28]", "chi_rxdat_flit[36]", "chi_rxdat_flit[37]",
   "chi_rxdat_flit[38]", "chi_rxdat_flit[39]", "chi_rxdat_flit[40]", "chi_rxdat_flit[41]",
   "chi_rxdat_flit[42]", "chi_rxdat_flit[43]", "chi_rxdat_flit[44]"]
-reason = "fields of inbound responses and data that the slice does not use as the RTL stands (RSP resp and DBID, DAT HomeNID, DBID and DataID[0])"
+reason = "fields of inbound responses and data that the slice does not use (RSP DBID, DAT HomeNID, DBID and DataID[0])"

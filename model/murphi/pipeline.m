@@ -1243,15 +1243,22 @@ end;
 
 ruleset f: entry_t do
 
-  -- read data has first claim on a free fill buffer
+  -- read data has first claim on a free fill buffer, and an entry that needs both kinds takes both at once
   rule "entry takes fill buffer"
     entry[f].valid & entry[f].phase = Work & entry[f].wants_fill & !fill_busy & !pool_held
-    & read_count = 0
+    & read_count = 0 & !(entry[f].wants_writeback & writeback_busy)
   ==>
   begin
     fill_busy := true;
     fill_owner := f;
     entry[f].wants_fill := false;
+    if entry[f].wants_writeback then
+      cover "fill and writeback buffers taken together" true;
+      writeback_busy := true;
+      writeback_owner := f;
+      writeback_full := false;
+      entry[f].wants_writeback := false;
+    end;
   end;
 
   -- a buffer taken for a snoop that brought no data goes back before the AR
@@ -1276,7 +1283,7 @@ ruleset f: entry_t do
 
   rule "entry takes writeback buffer"
     entry[f].valid & entry[f].phase = Work & !writeback_busy
-    & (entry[f].wants_writeback
+    & ((entry[f].wants_writeback & !entry[f].wants_fill)
        | (entry[f].kind = SlcVictim & entry[f].readout)
        | (entry[f].kind = FilterEviction & !entry[f].waiting & !entry[f].snooped))
   ==>
@@ -1337,7 +1344,8 @@ ruleset f: entry_t do
 
   rule "entry releases unused writeback buffer"
     writeback_busy & writeback_owner = f & !writeback_full
-    & ((entry[f].kind = Request & entry[f].done) | (entry[f].kind = FilterEviction & entry[f].snooped & !Pending(f)))
+    & ((entry[f].kind = Request & (entry[f].done | (entry[f].snooped & !Pending(f))))
+       | (entry[f].kind = FilterEviction & entry[f].snooped & !Pending(f)))
   ==>
   begin
     writeback_busy := false;
