@@ -11,9 +11,10 @@ each port is specified in `Slice interface <interface.rst>`_, and the
 floorplan and budgets are derived in `Merrittite-SLC slice design
 <plan.rst>`_.
 
-The block is not signed off. Run H is its latest build to GDS of both
-revisions (``runs/idle_power.rst``), and every figure below names the run that
-measured it.
+Run P is the latest build to GDS of both revisions (``runs/run_p.rst``), and
+every figure below names the run that measured it. Revision 1 is signed off
+by run P's whole sign-off (SIGNOFF PASS). Revision 2 is not signed off, with
+setup at SS and five slew pins open (``signoff/pending``).
 
 
 Clocks
@@ -35,6 +36,10 @@ Clocks
      - Any source. It is asynchronous to ``clk``, and the only crossing is
        inside the register port.
 
+``reg_clk`` may be stopped or not yet running while ``clk`` runs. ``clk`` may
+be stopped only while ``STATUS`` bit 0 reads 0, and a register access made
+then is performed when it runs again.
+
 In scan shift both clocks run at 100 MHz. Chain 15 holds the ``reg_clk``
 flip-flops, and the other 15 chains hold ``clk`` flip-flops.
 
@@ -43,8 +48,8 @@ registers, so the parent balances its side of each interface against that
 arrival and not against the clock pin. The timing models are written with
 the routed clock tree, so their arcs at the clock pins already contain the
 insertion delay. The slice's own limit holds every port register within
-53.3 ps of the mean arrival. Run E missed it, with port registers up to
-103.9 ps from the mean at SS; ``signoff/pending`` holds the latest figure.
+53.3 ps of the mean arrival. In run P's sign-off the port registers were
+within 33.1 ps of it in revision 1 and 31.6 ps in revision 2.
 
 
 Resets
@@ -85,14 +90,17 @@ per cycle after reset. It counts up to 15 credits on each outbound channel,
 and the crosspoint must never leave more than 15 unused credits outstanding on
 one channel.
 
-The crosspoint must grant at least ten TXDAT credits for hits to return at
-30 GB/s (one 64-byte line every two cycles). A read takes its credits at issue,
-and a credit comes back from the crosspoint about nine cycles later, so about
-nine are in flight while hits stream at one beat per cycle. One more covers
-the cycle in which a returned credit is counted again. With fewer credits the
-slice stays correct, but hits issue only as credits return. The testbench's
-workload run grants exactly ten TXDAT credits and measured 30.0 GB/s in the
-whole sign-off of run E.
+Hits return at 30 GB/s (one 64-byte line every two cycles) when the
+crosspoint grants eight TXDAT credits more than its return latency, the
+cycles from a beat on the TXDAT pins to the ``lcrdv`` pulse that returns its
+credit. A read takes its credits when it issues, and a returned credit is
+registered at the pins and counted before the issue check sees it, so each
+credit is out of use for eight cycles plus the return latency while hits use
+one a cycle. A crosspoint that returns credits two cycles after their beats
+must therefore grant ten. With fewer credits the slice stays correct, but hits
+issue only as credits return. The testbench's workload run grants ten TXDAT
+credits, each returned two cycles after its beat, and measured 30.0 GB/s in
+the whole sign-off of run P.
 
 
 Port budgets
@@ -150,9 +158,8 @@ read by ``clk`` registers straight from the pins, which the constraints allow
 5,566.67 ps (4.5 ns outside and one ``clk`` period), because the requester
 holds them stable while ``cfg_req`` is high.
 
-In run E the output budget of ``axi_wdata`` was missed by 93.8 ps at SS. Run F
-carries the W output stage, and its remaining setup misses at SS are listed in
-``signoff/pending``.
+Run P's sign-off meets every port budget of revision 1 at SS, TT and FF.
+Revision 2's setup misses at SS are listed in ``signoff/pending``.
 
 
 Supplies and IR drop
@@ -191,10 +198,9 @@ Static IR drop is limited to 2% of the supply on each rail, which is 14 mV at
 0.7 V. The slice is one level, so it uses the whole 2% itself, counted from
 its own supply straps. In the chip the parent's drop to those
 straps adds to the slice's drop, so the chip's budget must cover both, or the
-slice must be signed off again with a smaller share. The sign-off of run H
-measured 2.09% on VSS and 2.07% on VDD (14.6 mV), worst at the tag arrays,
-which misses the limit (``signoff/pending``). It counts 87.3 mW under the
-workload, with the arrays at the Liberty power plus the stated estimates.
+slice must be signed off again with a smaller share. The sign-off of run P
+measured 1.59% on VSS (11.1 mV) and 1.49% on VDD in revision 1, and 1.59% and
+1.50% in revision 2, within the limit.
 
 .. list-table::
    :header-rows: 1
@@ -204,18 +210,18 @@ workload, with the arrays at the Liberty power plus the stated estimates.
      - Power (mW)
      - Source
    * - Standard cells, sustained workload
-     - 17.2
-     - Idle-power check of run H, revision 1, on its final netlist and
+     - 17.7
+     - Idle-power check of run P, revision 1, on its final netlist and
        parasitics
    * - Standard cells, idle with clocks running
-     - 2.4
+     - 2.5
      - Same
    * - Nine fakeram7_256x256 and four fakeram7_128x64
      - 51
      - Stated estimates of 5 mW and 1.5 mW, since the macros have no power
        model
 
-The workload total of about 68 mW draws about 98 mA at 0.7 V. Both figures
+The workload total of about 69 mW draws about 98 mA at 0.7 V. Both figures
 are estimates because the array share rests on the stated values.
 
 
@@ -239,11 +245,11 @@ taken the added buffer and the slice's north edge has moved south.
    * - 1 (``slc_slice``)
      - 313.20 x 263.52, core 308.88 x 259.20
      - 50% at RTL freeze
-     - Run L, GDS with the ECO stage, not signed off
+     - Run P, signed off (SIGNOFF PASS)
    * - 2 (``slc_slice_r2``)
      - 313.20 x 235.44, core 308.88 x 231.12
      - 56%
-     - Run L, GDS with the ECO stage, not signed off
+     - Run P, not signed off (setup at SS and five slew pins, ``signoff/pending``)
 
 The core is 2.16 um inside the die on every side. Both revisions keep the
 macros in place. The west, east and south pins have the same shapes, layers
@@ -314,13 +320,9 @@ clock arrivals.
 
 The ECO stage writes the netlist, DEF and parasitics whether or not its repair
 succeeds, and ``reports/eco.rpt`` says which pass they come from, or that
-they are the finished layout's. In run L both revisions' views were built
-from ECO stages that completed both their passes (run K), and the GDS files
-were streamed again with the wire-end overlay. Run K's stage wrote its layout
-after the extraction, which drops the router's minimum-area patches, so run
-L's databases and GDS files lack them and fail the routing and DRC checks.
-The stage now writes each pass's layout before extracting it
-(``runs/eco_passes.rst``).
+they are the finished layout's. Each pass's layout is written before it is
+extracted, so the views keep the router's minimum-area patches. Run P's views
+of both revisions pass the sign-off's routing and DRC checks.
 
 Figures that rest on the arrays are estimates, because the fakeram7 macros
 have only a typical Liberty view, read unchanged at SS and FF with a 10%

@@ -539,8 +539,9 @@ the partner holds 8, 4 and 4 credits. A flit sent without a credit is a
 protocol error of the partner.
 
 On the outbound channels the slice counts the ``lcrdv`` pulses it receives, up
-to 15 a channel, and every flit it sends uses one. The partner must not have
-more than 15 unused credits outstanding on a channel.
+to 15 a channel, and every flit it sends uses one. The partner may grant
+outbound credits from the first cycle in which outbound ``flitpend`` is 1. The
+partner must not have more than 15 unused credits outstanding on a channel.
 
 
 Addresses
@@ -815,15 +816,16 @@ Evictions
 
 A ReadShared, ReadUnique or CleanUnique whose line has no snoop filter entry
 takes the first empty way of the filter set in index order. When the set is
-full, the entry in the way named by a single round-robin pointer for all sets
-is evicted, and the pointer advances by one. The evicted line is snooped with
+full, the entry in the way named by a single round-robin pointer for all sets,
+which is 0 after ``rst_n``, is evicted, and the pointer advances by one. The evicted line is snooped with
 SnpCleanInvalid to all clusters recorded as its holders. PassDirty data in the
 answers is written to memory, and clean data is dropped.
 
 A fill into a way that holds another valid line replaces that line. A dirty
 victim is written to memory, and a clean one is dropped. The SLC prefers the
 lowest-numbered free way that holds no valid line, and otherwise chooses among
-the free ways by tree pseudo-LRU. The victim choice is not part of this
+the free ways by tree pseudo-LRU. A ReadShared hit and a ReadShared or write
+miss that finds a free way mark that way most recently used. The victim choice is not part of this
 interface beyond that, so a testbench must not predict which line a fill
 replaces. A line stays in the SLC until a fill in its set replaces it or a
 ReadUnique or CleanUnique invalidates it.
@@ -979,11 +981,10 @@ waiting for a replay, the tracker has three free entries, the TXDAT credits
 cover its beats, and the tag clear after reset has finished.
 
 Hits return one 64-byte line every two cycles, which is 30.0 GB/s at 937.5 MHz.
-A TXDAT credit is taken when a read is issued and comes back from the
-crosspoint about nine cycles later, and hits send one beat every cycle. The
-crosspoint must therefore grant at least ten TXDAT credits for the full hit
-rate. With fewer credits, down to the two that one read needs, hits are
-slower but correct.
+Hits at the full rate need eight TXDAT credits more than the cycles from a
+beat on the TXDAT pins to the ``lcrdv`` pulse that returns its credit: ten
+when credits come back two cycles after their beats. With fewer credits, down
+to the two that one read needs, hits are slower but correct.
 
 The testbench reports these figures.
 
@@ -996,7 +997,8 @@ The testbench reports these figures.
    * - ``FIGURE hit_gbps X``
      - Bytes of hit data in a steady all-hit window of the workload run,
        divided by the cycles from the first to the last beat of the window
-       inclusive, times 0.9375. The target is at least 30.0.
+       inclusive, times 0.9375. The run grants ten TXDAT credits and returns
+       each two cycles after its beat. The target is at least 30.0.
    * - ``FIGURE hit_latency_cycles N``
      - The longest latency, from cycle 0 to beat 0 on the TXDAT pins, of a
        read hit under the conditions above, with requests at least two cycles
@@ -1085,7 +1087,7 @@ only when the slice is idle and every link credit has been granted.
      - Counts
    * - ``COUNT0``
      - Requests that hit in the SLC. ReadShared, ReadUnique, CleanUnique,
-       WriteBackFull and WriteEvictFull are counted once each, when performed.
+       WriteBackFull and WriteEvictFull are counted once each.
    * - ``COUNT1``
      - Requests of the same opcodes that miss in the SLC.
    * - ``COUNT2``
@@ -1101,8 +1103,9 @@ only when the slice is idle and every link credit has been granted.
    * - ``COUNT7``
      - AXI error responses, one for each R beat or B response with bit 1 set.
 
-An event in the cycle in which its counter is cleared is lost. Exact counts are
-therefore checked with the slice idle.
+An event in the cycle in which its counter is cleared is lost. The cycle in
+which an event is counted is not specified, so only counts read with the slice
+idle are exact.
 
 Handshake
 ---------
@@ -1115,8 +1118,12 @@ valid. The requester then drops ``cfg_req``, and the slice drops ``cfg_ack``.
 
 While ``clk`` runs and neither reset is asserted, ``cfg_ack`` rises within 8
 ``reg_clk`` cycles after ``cfg_req`` is first sampled high, and falls within 8
-``reg_clk`` cycles after ``cfg_req`` is first sampled low. The requester may
-raise ``cfg_req`` again in any cycle after it sees ``cfg_ack`` low.
+``reg_clk`` cycles after ``cfg_req`` is first sampled low. For a request
+pending when ``rst_n`` is released, ``cfg_ack`` rises within 8 ``reg_clk``
+cycles after the release, and falls within 8 ``reg_clk`` cycles after
+``cfg_req`` is first sampled low or 13 after the release, whichever is later.
+The requester may raise ``cfg_req`` again in any cycle after it sees
+``cfg_ack`` low.
 
 
 Resets
@@ -1154,9 +1161,11 @@ transactions and IDs restart at both ends together.
      - Keeps its values.
    * - Register handshake
      - A request pending across the reset is performed once after release,
-       on the reset values. ``cfg_ack`` keeps its value while ``cfg_req`` is
-       high. An access acknowledged before or during the reset may have its
-       effect removed by it.
+       on the reset values. An access whose ``cfg_ack`` rises within three
+       ``reg_clk`` cycles after ``rst_n`` is asserted was performed before the
+       reset, so a read returns the value from before it. ``cfg_ack`` keeps
+       its value while ``cfg_req`` is high. An access acknowledged before or
+       during the reset may have its effect removed by it.
      - ``cfg_ack`` is 0 and no access is performed while asserted. A request
        still high after release is performed once, even if it had been
        performed before the reset.

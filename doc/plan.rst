@@ -1004,12 +1004,14 @@ clock pins. Each BUFx2 adds about 17 ps at SS.
 Link credits
 ------------
 
-A TXDAT credit is taken when a read is issued and comes back from the
-crosspoint about nine cycles later. Hits send one beat a cycle, so about nine
-credits are in flight at any time, and one more covers the cycle in which a
-returned credit is counted again. The crosspoint must therefore grant at least
-ten TXDAT credits for 30 GB/s (64 bytes every two cycles at 937.5 MHz). The
-slice counts up to 15. Sizing receive buffers to the credit return latency in
+A TXDAT credit is taken when a read is issued. Its beat reaches the TXDAT
+pins, the crosspoint returns the credit after its return latency L (the cycles
+from the beat to the ``lcrdv`` pulse), and the returned credit is registered
+at the pins and counted before the issue check sees it. Each credit is then
+out of use for 8 + L cycles, and hits use one a cycle, so the crosspoint must
+grant 8 + L TXDAT credits for 30 GB/s (64 bytes every two cycles at
+937.5 MHz), which is ten when credits come back two cycles after their beats.
+The slice counts up to 15. Sizing receive buffers to the credit return latency in
 cycles is the rule given in "Arm Neoverse CMN-650 Architecture and
 Configuration Guide", section 3.1 "RN-F configuration".
 
