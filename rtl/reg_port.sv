@@ -3,7 +3,6 @@ module reg_port
 (
   input  logic                        reg_clk,
   input  logic                        reg_rst_n,
-  input  logic                        reg_rst_n_pin,
   input  logic                        clk,
   input  logic                        rst_n,
 
@@ -79,12 +78,12 @@ module reg_port
     .q     (forward_sync)
   );
 
-  // the reg_rst_n pin as the clk half sees it. forward_q holds its power-up value until reg_clk has had an
-  // edge in reset, which may come after rst_n is released, so the clk half takes no forward while the pin is low.
+  // the reg_clk half's reset as the clk half sees it. forward_q holds its power-up value until reg_clk has had
+  // an edge in reset, which may come after rst_n is released, so the clk half takes no forward while it is low.
   sync_2ff u_reg_up_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (reg_rst_n_pin),
+    .d     (reg_rst_n),
     .q     (reg_up)
   );
 

@@ -800,7 +800,6 @@ module slc_slice
   reg_port u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n_sync),
-    .reg_rst_n_pin  (reg_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
     .cfg_req        (cfg_req),

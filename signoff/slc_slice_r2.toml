@@ -54,8 +54,8 @@ reason = "flow/scan.tcl swaps every DFFHQN for SDFH with SE on scan_en and joins
 # register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.forward_q_reg", "u_reg_port.done_q_reg", "u_reg_port.main_up_reg"]
-reason = "the forwarded request, its completion and the clk half's up flag each cross through sync_2ff"
+from = ["u_reg_port.forward_q_reg", "u_reg_port.done_q_reg", "u_reg_port.main_up_reg", "u_reg_rst_sync.stage2_reg"]
+reason = "the forwarded request, its completion, the clk half's up flag and the reg_clk half's reset each cross through sync_2ff"
 
 [[crossing]]
 scheme = "other"
