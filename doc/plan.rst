@@ -386,8 +386,12 @@ slice clears the tag and filter arrays before it issues requests, so SLC
 contents are lost, dirty lines included. The filter no longer records what the
 clusters hold, so their caches must be flushed or invalidated before traffic
 resumes after ``rst_n`` alone.
-``reg_rst_n`` resets only the ``reg_clk`` half of the register port. The
-behaviour at the ports under each reset alone is specified in the interface
+``reg_rst_n`` resets only the ``reg_clk`` half of the register port. Its
+synchronized reset also crosses to the ``clk`` half through a ``sync_2ff``,
+and the ``clk`` half takes no forwarded request while it is asserted, because
+the forward register keeps its power-up value until ``reg_clk`` has had an
+edge in reset, which can come after ``rst_n`` is released. The behaviour at
+the ports under each reset alone is specified in the interface
 specification.
 
 .. list-table::
