@@ -1795,17 +1795,19 @@ module slc_tb;
       16: review_read_shared_passes_waiting();
       17: review_axi_counts_at_transfer();
       18: review_axi_errors_same_cycle();
+      19: review_readout_across_tracker();
       default: fail($sformatf("no review case %0d", index));
     endcase
   endtask
 
   // power_up_without_request runs first, because it needs the power-up state of the register port
   task automatic test_review();
-    string names [19] = '{"power_up_without_request", "power_up", "reset_mid_traffic", "eviction_overtake_filter",
+    string names [20] = '{"power_up_without_request", "power_up", "reset_mid_traffic", "eviction_overtake_filter",
       "eviction_overtake_victim", "snoop_waits_every_ack", "eviction_waits_every_ack", "false_tag_discarded_write",
       "false_tag_write_state_i", "false_tag_clean_snoop", "unique_hit_sharer", "unique_hit_sharer_refill",
       "miss_interleave", "miss_stream", "no_way_snooped_reads", "shared_snoop_final_state_i",
-      "read_shared_passes_waiting", "axi_counts_at_transfer", "axi_errors_same_cycle"};
+      "read_shared_passes_waiting", "axi_counts_at_transfer", "axi_errors_same_cycle",
+      "readout_across_tracker"};
     error_limit = 200;
     foreach (names[i]) begin
       review_case(i, names[i]);
@@ -2625,6 +2627,62 @@ module slc_tb;
     end
     u_reg.expect_value(REG_COUNT0 + 8'(EV_AXI_ERROR), 32'd3, "AXI errors after two R error beats and a B error in the cycle of one");
     final_checks();
+  endtask
+
+  // CleanUnique of a dirty SLC line beside up to 21 ReadShareds of other lines held at CompAck
+  localparam int READOUT_DEPTH_MAX = 21;
+  localparam int READOUT_WAIT = 1000;
+
+  // the held reads fill the tracker one entry at a time, so that the readout of the SLC copy is made
+  // from entries across it. No other readout runs meanwhile, so none can end a readout that hangs.
+  task automatic review_readout_across_tracker();
+    line_key_t dirty;
+    line_key_t held;
+    logic [14:0] key;
+    logic [2:0] resp;
+    int unsigned writes_start;
+    int errors_before;
+    int next_set;
+
+    errors_before = errors;
+    reset_all();
+    next_set = 'h7d;
+    for (int depth = 0; depth <= READOUT_DEPTH_MAX && errors == errors_before; depth++) begin
+      dirty = line_at(1'b0, 'h3100 + depth, 'h7c);
+      transact(0, REQ_READ_UNIQUE, dirty, 4'd0, resp);
+      u_mesh.store(0, dirty);
+      transact_quietly(0, REQ_WRITE_BACK_FULL, dirty, 4'd0);
+      transact(2, REQ_READ_SHARED, dirty, 4'd0, resp);
+      expect_resp(resp, RESP_SC, "ReadShared hit of a dirty SLC line");
+
+      // each held line has a filter set of its own, so that no filter eviction takes an entry
+      for (int i = 0; i < depth; i++) begin
+        held = line_at(1'b0, 'h3200 + depth, next_set);
+        next_set = (next_set + 1) % SF_SETS;
+        u_mesh.hold_comp_ack[golden.holding(3, held)] = 1;
+        key = u_mesh.request(3, REQ_READ_SHARED, held, 4'd0);
+        wait_answered(key, "ReadShared held at CompAck");
+      end
+
+      writes_start = axi_writes_seen;
+      key = u_mesh.request(2, REQ_CLEAN_UNIQUE, dirty, 4'd0);
+      for (int i = 0; i < READOUT_WAIT && !u_mesh.answered(key); i++) begin
+        @(posedge clk);
+      end
+      if (!u_mesh.answered(key)) begin
+        fail($sformatf("CleanUnique of dirty SLC line %s unanswered after %0d cycles, with %0d other reads held at CompAck",
+                       line_name(dirty), READOUT_WAIT, depth));
+      end
+      u_mesh.hold_comp_ack.delete();
+      wait_quiet("CleanUnique of a dirty SLC line after the held reads were let go");
+      if (errors == errors_before) begin
+        expect_writes(writes_start, 1, $sformatf("CleanUnique of a dirty SLC line, %0d other reads held", depth));
+        transact_quietly(2, REQ_EVICT, dirty, 4'd0);
+      end
+    end
+    if (errors == errors_before) begin
+      final_checks();
+    end
   endtask
 
   // the review run keeps going past a failing sub-case, so it gets a longer watchdog
