@@ -11,10 +11,13 @@ each port is specified in `Slice interface <interface.rst>`_, and the
 floorplan and budgets are derived in `Merrittite-SLC slice design
 <plan.rst>`_.
 
-Run P is the latest build to GDS of both revisions (``runs/run_p.rst``), and
-every figure below names the run that measured it. Revision 1 is signed off
-by run P's whole sign-off (SIGNOFF PASS). Revision 2 is not signed off, with
-setup at SS and five slew pins open (``signoff/pending``).
+The block is not signed off on its present RTL. Run Q (``runs/run_q.rst``)
+laid out both revisions from it, without a sign-off, and its open figures
+are in ``signoff/pending``. The last signed-off build is run P
+(``runs/run_p.rst``), of the RTL at commit 55de78f, before the mends that
+run Q carries: its revision 1 gave SIGNOFF PASS, and its revision 2 left
+setup at SS and five slew pins open. The figures below are run P's, and each
+names its run.
 
 
 Clocks

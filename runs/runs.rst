@@ -442,6 +442,28 @@ ideal clocks before the tree, and hold at FF after it.
      - 43,165 (with macros, placed, own check)
      - `run_p <run_p.rst>`_
 
+   * - Q, both revisions from the mended RTL, from an empty build folder
+     - cd0f370
+     - ECO stage: the recipe kept the finished layout (its first pass made setup worse); second pass by hand; no sign-off
+     - -66.6 finished; -72.8 after the first pass; -11.0 after the second pass by hand (flow)
+     - -0.08 (flow, second pass)
+     - +5.5 at FF (flow, second pass)
+     - 0
+     - 0 router violations after the second pass; no DRC run
+     - not measured
+     - `run_q <run_q.rst>`_
+
+   * - Q, revision 2
+     - as above
+     - ECO stage, first pass routing (not finished)
+     - -91.1 finished (flow)
+     - -2.45
+     - -9.6 at FF (flow, finished)
+     - 0
+     - not measured
+     - not measured
+     - `run_q <run_q.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
 of run P in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
