@@ -86,8 +86,11 @@ write-data select into ``u_bank3_half0`` (``wd_in[47]``, -11.0 ps), and the
 next from ``u_tracker.s1_entry[3]_reg`` to ``u_tracker.wb_busy[2]_reg``
 (-9.1 ps), a path through the buffer grants that the paired grant of this
 RTL lengthens. The clock spread at SS is 79 ps against the 80 ps skew
-target. A third pass was started by hand from these views and had not
-finished when this record was written.
+target. A third pass, run by hand from these views, moved one register and
+added one delay buffer::
+
+    pass 3 after: setup_ss -4.1 hold_ss 22.3 setup_ff 205.5 hold_ff 5.5 slew 0 capacitance 0
+    pass 3: router violations 0, antenna violations 0
 
 ECO stage of revision 2
 -----------------------
@@ -116,8 +119,11 @@ Result
    * - After the second pass by hand
      - -11.0 ps (0.08 ns in all), hold +5.5 ps at FF, no slew pin, no router violation
      - not run
+   * - After the third pass by hand
+     - -4.1 ps, hold +5.5 ps at FF, no slew pin, no router violation
+     - not run
 
-Not run: the third ECO pass of revision 1 to its end, revision 2's ECO stage
+Not run: revision 2's ECO stage
 past its first pass's routing, GDS and views of the patched layouts, the
 whole sign-off and the own checks of either revision, and ``make
 check-pins``. The ECO stage's rule that fails a first pass on a worse

@@ -444,8 +444,8 @@ ideal clocks before the tree, and hold at FF after it.
 
    * - Q, both revisions from the mended RTL, from an empty build folder
      - cd0f370
-     - ECO stage: the recipe kept the finished layout (its first pass made setup worse); second pass by hand; no sign-off
-     - -66.6 finished; -72.8 after the first pass; -11.0 after the second pass by hand (flow)
+     - ECO stage: the recipe kept the finished layout (its first pass made setup worse); second and third passes by hand; no sign-off
+     - -66.6 finished; -72.8 after the first pass; -11.0 and -4.1 after the second and third passes by hand (flow)
      - -0.08 (flow, second pass)
      - +5.5 at FF (flow, second pass)
      - 0
