@@ -6,18 +6,19 @@ set final_dir $build_dir/final
 set reports $build_dir/reports
 file mkdir $reports $final_dir
 
-# Each pass is a session of its own, so that a pass that fails leaves the
-# views of the pass before. The first pass starts from the finished database
-# every time, so that a second run of the stage does not patch its own patch.
-# Each later pass repairs what is left on the extraction of the pass before,
-# whose new nets were only estimated.
+# Each pass is a session of its own and starts from the layout of the pass
+# before, kept or not. The first pass starts from the finished database, so
+# that a second run of the stage does not patch its own patch. Each later pass
+# repairs what is left on the extraction of the pass before, whose new nets
+# were only estimated.
 set pass $::env(ECO_PASS)
+set passes_dir $build_dir/eco
 if {$pass == 1} {
   set start_db $build_dir/finish.odb
   set start_spef $build_dir/finish.spef
 } else {
-  set start_db $final_dir/$design.odb
-  set start_spef $final_dir/$design.spef
+  set start_db $passes_dir/pass_[expr {$pass - 1}]/$design.odb
+  set start_spef $passes_dir/pass_[expr {$pass - 1}]/$design.spef
 }
 read_db $start_db
 read_timing_views
@@ -377,7 +378,7 @@ set block [ord::get_db_block]
 set before [violations]
 set patches_before [patch_count $block]
 if {$pass == 1} {
-  set report [open $reports/eco.rpt [expr {[info exists ::env(ECO_FAILED)] ? "a" : "w"}]]
+  set report [open $reports/eco.rpt w]
   puts $report "before: $before"
   report_corners $report
   report_clock_spread $report
@@ -406,18 +407,20 @@ if {$fix_setup} {
   set to_fix 1
 }
 
-# A session after a failed first pass, or a run with ECO_SKIP set, writes the
-# routed database unchanged, so that the sign-off can judge it. After a failed
-# later pass the views of the pass before stand. The report says which.
-if {[info exists ::env(ECO_FAILED)]} {
-  if {$pass > 1} {
-    puts $report "pass $pass failed, final views are pass [expr {$pass - 1}]'s (see logs/eco.log)"
-    close $report
-    exit
-  }
-  puts $report "repair failed, final views written unpatched (see logs/eco.log)"
-  set to_fix 0
-} elseif {[info exists ::env(ECO_SKIP)]} {
+# The first pass writes the finished database as the final views, so that
+# they stand should every pass fail or be worse. A run with ECO_SKIP set stops
+# there and leaves them to the sign-off.
+if {$pass == 1} {
+  file delete -force $passes_dir
+  file mkdir $passes_dir
+  write_views $final_dir $build_dir/finish.spef
+  set kept [open $passes_dir/kept.tcl w]
+  puts $kept [list set start_figures $before]
+  puts $kept [list set kept_pass 0]
+  puts $kept [list set kept_figures $before]
+  close $kept
+}
+if {[info exists ::env(ECO_SKIP)]} {
   puts $report "repair not run (ECO_SKIP), final views written unpatched"
   set to_fix 0
 } elseif {!$to_fix} {
@@ -425,9 +428,6 @@ if {[info exists ::env(ECO_FAILED)]} {
 }
 if {!$to_fix} {
   close $report
-  if {$pass == 1} {
-    write_views $final_dir $build_dir/finish.spef
-  }
   exit
 }
 
@@ -493,7 +493,7 @@ proc unwired_nets {block} {
 # changed, and extracts the layout again.
 proc repair_pass {pass fix_setup} {
   global block report reports late setup_margin signal_layers clock_layers \
-    build_dir corners platform_dir patches_before design
+    build_dir corners platform_dir patches_before design passes_dir
 
   # place and master of every cell before the repairs
   remove_fillers
@@ -685,15 +685,16 @@ proc repair_pass {pass fix_setup} {
   if {![design_is_routed]} {
     error "eco routing left unrouted nets, $router_violations router violations and $antennas antenna violations"
   }
-  file mkdir $build_dir/eco
-  write_views $build_dir/eco ""
+  set pass_dir $passes_dir/pass_$pass
+  file mkdir $pass_dir
+  write_views $pass_dir ""
   lap "pass $pass, layout written"
 
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco/$design.spef
+  write_spef $pass_dir/$design.spef
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco/$design.spef
+    read_spef -corner $corner $pass_dir/$design.spef
   }
   lap "pass $pass, fill and extraction"
 
@@ -708,12 +709,20 @@ set result [repair_pass $pass $fix_setup]
 set router_violations [dict get $result router_violations]
 set antennas [dict get $result antennas]
 
-# A pass that leaves any check worse than it found it is failed, so that the
-# views it started from stand. In run N the second pass of revision 1 took
-# setup at SS from -26.9 to -134.8 ps on its extraction, with 10 slew pins.
+# The final views are those of the best pass so far. A pass can be kept only
+# if its route is clean and no check is worse than on the finished database.
+# It then replaces the views with fewer slew and capacitance pins, or as many
+# and a better worst slack. The next pass starts from it either way: in run Q
+# the first pass of revision 1 fixed hold and slew but took setup at SS from
+# -66.6 to -72.8 ps with 141 router violations, and the second pass, from that
+# layout, reached -11.0 ps with every other check met. In run N the second
+# pass of revision 1 took setup at SS from -26.9 to -134.8 ps on its
+# extraction, with 10 slew pins, and was not kept.
+source $passes_dir/kept.tcl
+set after [dict get $result after]
 set worse {}
-dict for {key start} $before {
-  set end [dict get $result after $key]
+dict for {key start} $start_figures {
+  set end [dict get $after $key]
   if {[regexp {^(setup|hold)_} $key]} {
     if {$end < min($start, 0.0) - 0.5} {
       lappend worse "$key $start to $end"
@@ -722,15 +731,45 @@ dict for {key start} $before {
     lappend worse "$key $start to $end"
   }
 }
+if {$router_violations > 0} {
+  lappend worse "$router_violations router violations"
+}
+if {$antennas > 0} {
+  lappend worse "$antennas antenna violations"
+}
+
+proc ranking {figures} {
+  set pins [expr {[dict get $figures slew] + [dict get $figures capacitance]}]
+  set worst 0.0
+  dict for {key slack} $figures {
+    if {[regexp {^(setup|hold)_} $key]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return [list $pins $worst]
+}
+
+lassign [ranking $after] pins worst
+lassign [ranking $kept_figures] kept_pins kept_worst
+set better [expr {$pins < $kept_pins || ($pins == $kept_pins && $worst > $kept_worst + 0.5)}]
 if {[llength $worse]} {
-  puts $report "pass $pass made worse: [join $worse {, }]"
+  puts $report "pass $pass not kept, worse than the finished database: [join $worse {, }]"
+} elseif {!$better} {
+  puts $report "pass $pass not kept, no better than [expr {$kept_pass ? "pass $kept_pass" : "the finished database"}]"
+}
+if {[llength $worse] || !$better} {
   close $report
-  error "pass $pass made worse: [join $worse {, }]"
+  exit
 }
+
+set kept [open $passes_dir/kept.tcl w]
+puts $kept [list set start_figures $start_figures]
+puts $kept [list set kept_pass $pass]
+puts $kept [list set kept_figures $after]
+close $kept
 foreach extension {odb def v spef} {
-  file copy -force $build_dir/eco/$design.$extension $final_dir/$design.$extension
+  file copy -force $passes_dir/pass_$pass/$design.$extension $final_dir/$design.$extension
 }
-set after [dict get $result after]
 puts $report "views written from pass $pass"
 puts $report "after: $after"
 puts $report "router violations $router_violations"

@@ -39,14 +39,15 @@ $(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/finish.odb) $$(STAMPS)/rout
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # The ECO reads the finished database and writes the final views, patched or
-# not, in up to three passes of a session each. Should the first pass fail, a
-# session writes the views unpatched; should a later one fail, the views of
-# the pass before stand. reports/eco.rpt says which.
+# not, in up to five passes of a session each. Each pass starts from the one
+# before and the views are those of the best pass (reports/eco.rpt says
+# which). The passes stop at a pass that fails or finds nothing to repair.
 $(BUILD)/stamps/eco: $$(call stale,eco,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/final
-	$(call run_stage,eco,$(one_at_a_time) sh -c 'if ECO_PASS=1 $(OPENROAD) flow/eco.tcl; then \
-	  for pass in 2 3; do ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl \
-	    || { ECO_PASS=$$pass ECO_FAILED=1 $(OPENROAD) flow/eco.tcl; break; }; done; \
-	  else ECO_PASS=1 ECO_FAILED=1 $(OPENROAD) flow/eco.tcl; fi')
+	$(call run_stage,eco,$(one_at_a_time) sh -c 'rm -f $(BUILD)/final/$(DESIGN).odb; for pass in 1 2 3 4 5; do \
+	  if [ $$pass -gt 1 ] && [ ! -f $(BUILD)/eco/pass_$$((pass - 1))/$(DESIGN).odb ]; then break; fi; \
+	  ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl \
+	    || { echo "pass $$pass failed (logs/eco.log)" >> $(BUILD)/reports/eco.rpt; break; }; done; \
+	  test -f $(BUILD)/final/$(DESIGN).odb')
 
 $(BUILD)/stamps/gds: $$(call stale,gds,$$(BUILD)/final/$$(DESIGN).gds) $$(STAMPS)/eco
 	$(call run_stage,gds,FINAL_ODB=$(BUILD)/final/$(DESIGN).odb WIRE_ENDS=$(BUILD)/final/wire_ends.txt \
