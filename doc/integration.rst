@@ -12,12 +12,14 @@ floorplan and budgets are derived in `Merrittite-SLC slice design
 <plan.rst>`_.
 
 The block is not signed off on its present RTL. Run Q (``runs/run_q.rst``)
-laid out both revisions from it, without a sign-off, and its open figures
-are in ``signoff/pending``. The last signed-off build is run P
-(``runs/run_p.rst``), of the RTL at commit 55de78f, before the mends that
-run Q carries: its revision 1 gave SIGNOFF PASS, and its revision 2 left
-setup at SS and five slew pins open. The figures below are run P's, and each
-names its run.
+laid out both revisions from it, and run R (``runs/run_r.rst``) reran their
+ECO stage, GDS and views at commit 39a86aa. Revision 1's whole sign-off in
+run R failed only on two pending rows that had nothing left under them, with
+every timing and electrical item passed. Revision 2's layout of run R has
+not been judged, and its open figures are in ``signoff/pending``. The
+figures below are of revision 1 in run R unless they name another run. Run
+P (``runs/run_p.rst``), of the RTL at commit 55de78f, is the last whole
+sign-off of revision 2.
 
 
 Clocks
@@ -51,8 +53,9 @@ registers, so the parent balances its side of each interface against that
 arrival and not against the clock pin. The timing models are written with
 the routed clock tree, so their arcs at the clock pins already contain the
 insertion delay. The slice's own limit holds every port register within
-53.3 ps of the mean arrival. In run P's sign-off the port registers were
-within 33.1 ps of it in revision 1 and 31.6 ps in revision 2.
+53.3 ps of the mean arrival. In run R's sign-off of revision 1 the port
+registers were within 27.0 ps of it at SS, and in run P's sign-off of
+revision 2 within 31.6 ps.
 
 
 Resets
@@ -103,7 +106,7 @@ one a cycle. A crosspoint that returns credits two cycles after their beats
 must therefore grant ten. With fewer credits the slice stays correct, but hits
 issue only as credits return. The testbench's workload run grants ten TXDAT
 credits, each returned two cycles after its beat, and measured 30.0 GB/s in
-the whole sign-off of run P.
+the whole sign-off of run R.
 
 
 Port budgets
@@ -201,9 +204,9 @@ Static IR drop is limited to 2% of the supply on each rail, which is 14 mV at
 0.7 V. The slice is one level, so it uses the whole 2% itself, counted from
 its own supply straps. In the chip the parent's drop to those
 straps adds to the slice's drop, so the chip's budget must cover both, or the
-slice must be signed off again with a smaller share. The sign-off of run P
-measured 1.59% on VSS (11.1 mV) and 1.49% on VDD in revision 1, and 1.59% and
-1.50% in revision 2, within the limit.
+slice must be signed off again with a smaller share. The sign-off of run R
+measured 1.59% on VSS (11.1 mV) and 1.51% on VDD in revision 1, and that of
+run P 1.59% and 1.50% in revision 2, within the limit.
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +216,11 @@ measured 1.59% on VSS (11.1 mV) and 1.49% on VDD in revision 1, and 1.59% and
      - Power (mW)
      - Source
    * - Standard cells, sustained workload
-     - 17.7
-     - Idle-power check of run P, revision 1, on its final netlist and
+     - 18.0
+     - Idle-power check of run R, revision 1, on its final netlist and
        parasitics
    * - Standard cells, idle with clocks running
-     - 2.5
+     - 2.3
      - Same
    * - Nine fakeram7_256x256 and four fakeram7_128x64
      - 51
@@ -322,8 +325,8 @@ flat must have that file, or set the same outside delays against its own
 clock arrivals.
 
 The ECO stage writes the netlist, DEF and parasitics whether or not its repair
-succeeds, and ``reports/eco.rpt`` says which pass they come from, or that
-they are the finished layout's. Each pass's layout is written before it is
+succeeds, and ``reports/eco.rpt`` says which pass they come from. Without a
+line "views written from pass N" they are the finished layout's. Each pass's layout is written before it is
 extracted, so the views keep the router's minimum-area patches. Run P's views
 of both revisions pass the sign-off's routing and DRC checks.
 

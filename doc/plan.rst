@@ -976,16 +976,22 @@ keeps its extracted parasitics, and every net that it changes is estimated on
 its Steiner tree with the platform's layer RC until it is routed. The slew
 repair estimates new wire at twice that RC, because the router took about
 twice the Steiner length for the long nets that run K's ECO stage added. A
-pass then legalizes and routes the changed nets and extracts again. Up to
-three passes run, each in an OpenROAD session of its own, while anything is
-still short. Later passes repair slew and hold as the first one does, but
-their setup repair is run without buffering and gate cloning, so that it
-mostly sizes cells and swaps their pins or Vt. SLVT cells are allowed in
-these setup repairs only. A pass whose route loses more than 1% of the
-minimum-area patches of the route, or leaves any slack or count of slew or
-capacitance pins worse than it found it, is failed, and the views of the
-pass before stand. Each pass writes its layout before it extracts, because the
-extraction drops those patches from the wiring in memory. Only the cells that a pass adds or resizes are legalized, and new
+pass then legalizes and routes the changed nets and extracts again. Up to five
+passes run, each in an OpenROAD session of its own and each from the layout of
+the pass before, while anything is still short. Later passes repair slew and
+hold as the first one does, but their setup repair is run without buffering
+and gate cloning, so that it mostly sizes cells and swaps their pins or Vt.
+SLVT cells are allowed in these setup repairs only. A pass whose route leaves
+a net unrouted, or loses more than 1% of the minimum-area patches of the
+route, fails and ends the stage. The final views start as the finished layout
+and are replaced by a pass only if its route is clean, no slack or count of
+slew or capacitance pins is worse than on the finished layout, and it has
+fewer slew and capacitance pins than the views it replaces, or as many and a
+better worst slack. A first pass often trades some setup slack for hold and
+slew, and its router violations are left to the next pass, so a pass that is
+not kept still feeds the next one. Each pass writes its layout before it
+extracts, because the extraction drops those patches from the wiring in
+memory. Only the cells that a pass adds or resizes are legalized, and new
 cells keep a free site on either side, because a cell set against a routed
 flop can leave one of its pins with no access point for the router.
 

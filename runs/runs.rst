@@ -464,7 +464,29 @@ ideal clocks before the tree, and hold at FF after it.
      - not measured
      - `run_q <run_q.rst>`_
 
+   * - R, ECO stage again on run Q's finished layouts, revision 1
+     - 39a86aa
+     - sign-off (FAIL only on two stale pending rows; slack and electrical items all pass)
+     - +0.07 at SS
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 in the sign-off's routing check; DRC pass
+     - 16,387 (standard cells)
+     - `run_r <run_r.rst>`_
+
+   * - R, revision 2
+     - 39a86aa
+     - GDS and views (ECO pass 2 kept); no sign-off
+     - -24.2 (flow)
+     - -0.29
+     - +6.4 at FF (flow)
+     - 0
+     - 0 router violations; no DRC run
+     - not measured
+     - `run_r <run_r.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
-of run P in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
+of run R in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
 stage and AW slots rows give setup at placement and after the tree.
