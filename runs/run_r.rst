@@ -79,8 +79,11 @@ Both failures are the pending rows written from run Q. Every timing and
 electrical item passed: setup +0.07 ps at SS (``axi_rvalid`` to
 ``u_axi_master.axi_rready_reg/D``), +131.7 ps at TT and +200.5 ps at FF;
 hold +31.3, +20.0 and +5.5 ps; no slew or capacitance pin over its limit in
-either mode. The two rows were removed. A whole sign-off with them removed
-has not been run, so revision 1 is not signed off by this run.
+either mode. The two rows were removed, and ``signoff run
+signoff/slc_slice.toml --only slack,electrical`` on the same layout then gave
+``PASS slack 42 of 42`` and ``PASS electrical 13 of 13`` (SIGNOFF PARTIAL). A
+whole sign-off with the rows removed has not been run, so revision 1 is not
+signed off by this run.
 
 .. list-table::
    :header-rows: 1
