@@ -1022,9 +1022,8 @@ every three cycles (two beats, then a cycle to load the next send), and it
 does not start in a cycle in which a read is in the lookup stage, which every
 miss passes once. A stream of read misses is therefore answered at most one
 line every four cycles, whatever the number of entries. The ``miss_stream``
-case of the review run measures 10.52 GB/s at 24 entries, where the entries
-are the bound. Built for the bench alone with ``TRACKER_ENTRIES`` at 32 and 48,
-the same case measures 14.14 GB/s and 15.02 GB/s.
+case of the testbench's review run measures the sustained rate; the README
+gives its figures at 24 entries and in bench-only builds with more.
 
 
 Registers

@@ -265,8 +265,13 @@ When the holder answers with state I (SnpResp I, or SnpRespData I or I_PD), a
 release pass of the entry through the pipeline rereads the filter row and
 clears the holder's presence bit, as an Evict from that cluster would. The
 pass touches neither the tags nor the pseudo-LRU bits, and writes nothing if
-the line has left the filter meanwhile. The entry becomes passable (rule 4)
-and retires only after its release pass.
+the line has left the filter meanwhile. A filter eviction of the line that was
+decided before the answer took its snoop targets from the row as the lookup
+wrote it, so the holder is cleared from those targets instead: when the
+eviction is created while the release is due or under way, and when the answer
+arrives while the eviction waits for the ReadShared. The eviction keeps the
+ReadShared's requester, so it never ends without a target. The entry becomes
+passable (rule 4) and retires only after its release pass.
 
 A ReadUnique that hits a line that other clusters hold cannot use the fixed
 hit slots, because its data must wait for the snoop answers. Its fixed-slot
@@ -1037,9 +1042,8 @@ miss bandwidth grows as N x 64 bytes over the memory latency. Neither the four
 fill buffers nor the TXDAT credits cut this down, because a read takes its
 buffer at its first R beat and a miss releases its credit promise in cycle 3.
 The growth stops where CompData leaves the fill buffers, at most one line every
-four cycles (15.0 GB/s): the testbench's sustained miss stream measures
-10.52 GB/s at the frozen 24 entries, and 14.14 and 15.02 GB/s in bench-only
-builds at 32 and 48 (the interface specification gives the bound). The 6-bit
+four cycles (15.0 GB/s; the interface specification gives the bound, and the
+README the testbench's sustained miss-stream figures). The 6-bit
 AXI ID and the 6-bit STATUS field both allow up to 63 entries.
 
 Size

@@ -1506,6 +1506,39 @@ module tracker
     end
   end
 
+  // a cluster that answers a SnpShared with state I leaves a filter eviction of the line as well
+  // as the filter row, since the eviction took its targets from the row before the release pass:
+  // at the eviction's creation if that release is due or under way, in the cycle after it
+  // through the creation's match, and later through the eviction's wait vector, which holds the
+  // ReadShared until it retires after its release pass
+  logic [N-1:0]      release_now;
+  logic [3:0]        release_create_mask;
+  logic [3:0]        release_hold_mask;
+  logic [N-1:0][3:0] release_wait_mask;
+
+  always_comb begin
+    release_create_mask = '0;
+    release_hold_mask = '0;
+    for (int i = 0; i < N; i++) begin
+      release_now[i] = snp_opcode[i] == SNP_SHARED && ((snpresp_in[i] && snpresp_invalid) ||
+                                                       (dat_snoop_entry[i] && dat.resp[1:0] == 2'b00));
+      if (valid[i] && key[i] == sf_victim_key && (release_todo[i] || release_busy[i] || release_now[i])) begin
+        release_create_mask = release_create_mask | snp_targets[i];
+      end
+      if (match_filter_entries[i] && release_now[i]) begin
+        release_hold_mask = release_hold_mask | snp_targets[i];
+      end
+    end
+    for (int j = 0; j < N; j++) begin
+      release_wait_mask[j] = '0;
+      for (int i = 0; i < N; i++) begin
+        if (wait_vector[j][i] && release_now[i]) begin
+          release_wait_mask[j] = release_wait_mask[j] | snp_targets[i];
+        end
+      end
+    end
+  end
+
   // wait vectors: loaded at issue, cleared entry by entry as entries retire, and added to by
   // new evictions. A waiting ReadShared also drops an earlier ReadShared once that one only
   // awaits its CompAck, as it would have at issue.
@@ -1764,7 +1797,7 @@ module tracker
           install_todo[i] <= 1'b0;
           snp_todo[i] <= 1'b1;
           snp_opcode[i] <= SNP_CLEAN_INVALID;
-          snp_targets[i] <= sf_victim_presence;
+          snp_targets[i] <= sf_victim_presence & ~release_create_mask;
           snp_pending[i] <= '0;
           snp_fill_any[i] <= 1'b0;
           snp_wb_dirty[i] <= 1'b1;
@@ -1910,10 +1943,17 @@ module tracker
           snp_pending[i] <= snp_pending[i] & ~rsp_cluster;
         end
 
-        // a cluster left in state I by a SnpShared leaves the filter in a release pass
-        if (snp_opcode[i] == SNP_SHARED && ((snpresp_in[i] && snpresp_invalid) ||
-                                            (dat_snoop_entry[i] && dat.resp[1:0] == 2'b00))) begin
+        // a cluster left in state I by a SnpShared leaves the filter in a release pass, and a
+        // waiting filter eviction of the line
+        if (release_now[i]) begin
           release_todo[i] <= 1'b1;
+        end
+        if (valid[i] && kind[i] == KIND_FILTER_VICTIM && snp_todo[i]) begin
+          if (s3_hold && s3_entry == EB'(i)) begin
+            snp_targets[i] <= snp_targets[i] & ~release_hold_mask;
+          end else begin
+            snp_targets[i] <= snp_targets[i] & ~release_wait_mask[i];
+          end
         end
 
         // inbound data

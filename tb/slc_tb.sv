@@ -1796,18 +1796,19 @@ module slc_tb;
       17: review_axi_counts_at_transfer();
       18: review_axi_errors_same_cycle();
       19: review_readout_across_tracker();
+      20: review_eviction_after_shared_state_i();
       default: fail($sformatf("no review case %0d", index));
     endcase
   endtask
 
   // power_up_without_request runs first, because it needs the power-up state of the register port
   task automatic test_review();
-    string names [20] = '{"power_up_without_request", "power_up", "reset_mid_traffic", "eviction_overtake_filter",
+    string names [21] = '{"power_up_without_request", "power_up", "reset_mid_traffic", "eviction_overtake_filter",
       "eviction_overtake_victim", "snoop_waits_every_ack", "eviction_waits_every_ack", "false_tag_discarded_write",
       "false_tag_write_state_i", "false_tag_clean_snoop", "unique_hit_sharer", "unique_hit_sharer_refill",
       "miss_interleave", "miss_stream", "no_way_snooped_reads", "shared_snoop_final_state_i",
       "read_shared_passes_waiting", "axi_counts_at_transfer", "axi_errors_same_cycle",
-      "readout_across_tracker"};
+      "readout_across_tracker", "eviction_after_shared_state_i"};
     error_limit = 200;
     foreach (names[i]) begin
       review_case(i, names[i]);
@@ -2510,6 +2511,81 @@ module slc_tb;
         fail($sformatf("no SnpUnique for the ReadUnique of %s, which cluster 1 holds SC", line_name(line)));
       end else if (targets != 4'b0010) begin
         fail($sformatf("SnpUnique of %s has targets %b after the owner answered SnpShared with %s, expected 0010",
+                       line_name(line), targets, answers[kind]));
+      end
+    end
+    final_checks();
+  endtask
+
+  // a filter eviction decided while a SnpShared waits for its answer snoops only the clusters
+  // left holding the line: the unique owner answers with state I 120 cycles after the snoop, and
+  // a ReadShared of another line of the full filter set evicts the line in between
+  task automatic review_eviction_after_shared_state_i();
+    string answers [3] = '{"SnpResp I", "SnpRespData I", "SnpRespData I_PD"};
+    line_key_t line;
+    line_key_t other;
+    logic [14:0] reader_key;
+    logic [14:0] evictor_key;
+    logic [2:0] resp;
+    logic [3:0] targets;
+    chi_snp_t snoop;
+    bit shared_seen;
+    bit evicted;
+    int set;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // each kind starts after a reset, so that the filter's round-robin pointer picks way 0
+      reset_all();
+      set = 'h74 + kind;
+      line = line_at(1'b0, 'h3100 + kind, set);
+      transact(0, REQ_READ_UNIQUE, line, 4'd0, resp);
+      expect_resp(resp, RESP_UC, "ReadUnique miss with no other holder");
+      if (kind == 2) begin
+        u_mesh.store(0, line);
+      end
+      for (int n = 1; n <= 7; n++) begin
+        transact(3, REQ_READ_SHARED, line_at(1'b0, 'h3200 + 16 * kind + n, set), 4'd0, resp);
+      end
+      other = line_at(1'b0, 'h3200 + 16 * kind + 8, set);
+
+      u_mesh.dataless_answers = kind == 0;
+      u_mesh.give_up_on_snoop[golden.holding(0, line)] = 1;
+      u_mesh.answer_delay_min = 120;
+      shared_seen = 0;
+      evicted = 0;
+      targets = '0;
+      evictor_key = '0;
+      reader_key = u_mesh.request(1, REQ_READ_SHARED, line, 4'd0);
+      for (int i = 0; i < QUIET_TIMEOUT && !(evicted && u_mesh.done(reader_key) && u_mesh.done(evictor_key)); i++) begin
+        @(posedge clk);
+        snoop = chi_snp_t'(chi_txsnp_flit);
+        if (chi_txsnp_flitv && snoop.ns == line.ns && snoop.addr == line.addr) begin
+          if (snoop.opcode == SNP_SHARED && !shared_seen) begin
+            shared_seen = 1;
+            // the ReadShared of the ninth line of the set looks up while the answer is held
+            u_mesh.answer_delay_min = 0;
+            evictor_key = u_mesh.request(2, REQ_READ_SHARED, other, 4'd0);
+            u_mesh.answer_delay_min = 120;
+          end else if (snoop.opcode == SNP_CLEAN_INVALID) begin
+            evicted = 1;
+            targets = snoop.targets;
+          end
+        end
+      end
+      u_mesh.answer_delay_min = 0;
+      wait_done(reader_key, "ReadShared that snooped an owner answering late");
+      if (shared_seen) begin
+        wait_done(evictor_key, "ReadShared of a ninth line of the filter set");
+      end
+      wait_quiet("filter eviction after a SnpShared answered with state I");
+      u_mesh.give_up_on_snoop.delete();
+      u_mesh.dataless_answers = 0;
+      if (!shared_seen) begin
+        fail($sformatf("no SnpShared of %s for the ReadShared of cluster 1", line_name(line)));
+      end else if (!evicted) begin
+        fail($sformatf("no SnpCleanInvalid of %s after a ReadShared of another line of its full filter set", line_name(line)));
+      end else if (targets != 4'b0010) begin
+        fail($sformatf("SnpCleanInvalid of %s has targets %b after the owner answered SnpShared with %s, expected 0010",
                        line_name(line), targets, answers[kind]));
       end
     end
