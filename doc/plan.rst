@@ -986,13 +986,18 @@ passes run, each in an OpenROAD session of its own and each from the layout of
 the pass before, while anything is still short. Later passes repair slew and
 hold as the first one does, but their setup repair is run without buffering
 and gate cloning, so that it mostly sizes cells and swaps their pins or Vt.
+The slew repair buffers only nets that it estimates: a net that keeps its
+extracted parasitics is not rebuffered however far its far end is over the
+limit, so each load pin still over the slew limit after it is moved to a new
+BUFx4f placed halfway between the pin and its driver.
 SLVT cells are allowed in these setup repairs only. A pass whose route leaves
 a net unrouted, or loses more than 1% of the minimum-area patches of the
 route, fails and ends the stage. The final views start as the finished layout
 and are replaced by a pass only if its route is clean, no slack or count of
-slew or capacitance pins is worse than on the finished layout, and it has
-fewer slew and capacitance pins than the views it replaces, or as many and a
-better worst slack. A first pass often trades some setup slack for hold and
+slew or capacitance pins is worse than on the finished layout, and it fails
+fewer of the sign-off's slack and electrical items than the views it replaces
+(any slack below zero; any slew or capacitance pin), or as many with fewer
+slew and capacitance pins, or as many pins and a better worst slack. A first pass often trades some setup slack for hold and
 slew, and its router violations are left to the next pass, so a pass that is
 not kept still feeds the next one. Each pass writes its layout before it
 extracts, because the extraction drops those patches from the wiring in

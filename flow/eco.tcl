@@ -489,6 +489,64 @@ proc unwired_nets {block} {
   return $count
 }
 
+# repair_design buffers a net on its own estimate only. A net that keeps its
+# extracted parasitics is left as it is however far its far end is over the
+# slew limit: in run R's revision 2, place15461/A stayed at 362.7 ps behind
+# 56.7 fF of routed wire from the second pass to the fifth, and repair_design,
+# run again on that layout, counted five nets repaired and changed none. Each
+# load pin still over the limit after repair_design is moved to a buffer placed
+# halfway between it and its driver.
+set slew_master BUFx4f_ASAP7_75t_R
+
+proc slew_violators {} {
+  tee -variable checks -quiet {report_check_types -max_slew -violators -verbose}
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner} $checks] {
+    lappend pins $name
+  }
+  if {[regexp -all {VIOLATED} $checks] != [llength $pins]} {
+    error "slew violators: [regexp -all {VIOLATED} $checks] violations, [llength $pins] pins read"
+  }
+  return [lsort -unique $pins]
+}
+
+proc split_slow_loads {} {
+  global slew_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $slew_master]
+  set serial 0
+  set added 0
+  foreach pin_name [slew_violators] {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL"} {
+      error "slew violator $pin_name is not in the database"
+    }
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    while {[$block findInst eco_slew_[incr serial]] ne "NULL"} {}
+    set name eco_slew_$serial
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [output_pin $buffer] connect $new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    incr added
+  }
+  return $added
+}
+
 # One pass repairs on the parasitics at hand, legalizes and routes what it
 # changed, and extracts the layout again.
 proc repair_pass {pass fix_setup} {
@@ -538,6 +596,9 @@ proc repair_pass {pass fix_setup} {
   }
   set_case_analysis 0 [get_ports scan_en]
   lap "pass $pass, repair_design"
+  estimate_changed_nets
+  puts $report "pass $pass: load pins moved behind slew buffers [split_slow_loads]"
+  flush $report
   estimate_changed_nets
   set hold_repair [repair_hold]
   lap "pass $pass, hold repair"
@@ -711,8 +772,13 @@ set antennas [dict get $result antennas]
 
 # The final views are those of the best pass so far. A pass can be kept only
 # if its route is clean and no check is worse than on the finished database.
-# It then replaces the views with fewer slew and capacitance pins, or as many
-# and a better worst slack. The next pass starts from it either way: in run Q
+# It then replaces the views if it fails fewer of the two sign-off items that
+# the ECO repairs (slack: any setup or hold slack below zero; electrical: any
+# slew or capacitance pin), or as many with fewer slew and capacitance pins, or
+# as many pins and a better worst slack. In run R the fifth pass of revision 2
+# met setup (+1.0 ps) with two slew pins, and was not kept under a rule that
+# ranked pins first, so the views kept -24.2 ps and one slew pin, failing both
+# items. The next pass starts from it either way: in run Q
 # the first pass of revision 1 fixed hold and slew but took setup at SS from
 # -66.6 to -72.8 ps with 141 router violations, and the second pass, from that
 # layout, reached -11.0 ps with every other check met. In run N the second
@@ -746,12 +812,14 @@ proc ranking {figures} {
       set worst [expr {min($worst, $slack)}]
     }
   }
-  return [list $pins $worst]
+  set failing [expr {($worst < 0.0) + ($pins > 0)}]
+  return [list $failing $pins $worst]
 }
 
-lassign [ranking $after] pins worst
-lassign [ranking $kept_figures] kept_pins kept_worst
-set better [expr {$pins < $kept_pins || ($pins == $kept_pins && $worst > $kept_worst + 0.5)}]
+lassign [ranking $after] failing pins worst
+lassign [ranking $kept_figures] kept_failing kept_pins kept_worst
+set better [expr {$failing < $kept_failing || ($failing == $kept_failing &&
+  ($pins < $kept_pins || ($pins == $kept_pins && $worst > $kept_worst + 0.5)))}]
 if {[llength $worse]} {
   puts $report "pass $pass not kept, worse than the finished database: [join $worse {, }]"
 } elseif {!$better} {
