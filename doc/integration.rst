@@ -251,11 +251,11 @@ taken the added buffer and the slice's north edge has moved south.
    * - 1 (``slc_slice``)
      - 313.20 x 263.52, core 308.88 x 259.20
      - 50% at RTL freeze
-     - Run P, signed off (SIGNOFF PASS)
+     - Not signed off on this RTL; the README's table gives the results
    * - 2 (``slc_slice_r2``)
      - 313.20 x 235.44, core 308.88 x 231.12
      - 56%
-     - Run P, not signed off (setup at SS and five slew pins, ``signoff/pending``)
+     - Not signed off on this RTL; the README's table gives the results
 
 The core is 2.16 um inside the die on every side. Both revisions keep the
 macros in place. The west, east and south pins have the same shapes, layers

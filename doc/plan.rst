@@ -983,7 +983,9 @@ repair estimates new wire at twice that RC, because the router took about
 twice the Steiner length for the long nets that run K's ECO stage added. A
 pass then legalizes and routes the changed nets and extracts again. Up to five
 passes run, each in an OpenROAD session of its own and each from the layout of
-the pass before, while anything is still short. Later passes repair slew and
+the pass before, while anything is still short. A pass that ran to its end is
+marked with the stage's input hash, and a stage cut short goes on at its first
+unfinished pass when it runs again with the same inputs. Later passes repair slew and
 hold as the first one does, but their setup repair is run without buffering
 and gate cloning, so that it mostly sizes cells and swaps their pins or Vt.
 The slew repair buffers only nets that it estimates: a net that keeps its

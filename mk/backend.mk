@@ -7,7 +7,7 @@ cts_hash = $(call chain,placed,flow/settings.tcl flow/cts.tcl flow/hold.tcl flow
 global_route_hash = $(call chain,cts,flow/settings.tcl flow/global_route.tcl flow/hold.tcl flow/clock.tcl $(sdc_files))
 route_hash = $(call chain,global_route,flow/settings.tcl flow/detail_route.tcl)
 final_hash = $(call chain,route,flow/settings.tcl flow/finish.tcl $(sdc_files))
-eco_hash = $(call chain,final,flow/settings.tcl flow/eco.tcl flow/hold.tcl flow/clock.tcl $(sdc_files))
+eco_hash = $(call chain,final,flow/settings.tcl flow/eco_stage.sh flow/eco.tcl flow/hold.tcl flow/clock.tcl $(sdc_files))
 gds_hash = $(call chain,eco,flow/wire_ends.py flow/gds.py flow/picture.py)
 views_hash = $(call chain,eco,flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl $(sdc_files))
 
@@ -39,15 +39,12 @@ $(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/finish.odb) $$(STAMPS)/rout
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # The ECO reads the finished database and writes the final views, patched or
-# not, in up to five passes of a session each. Each pass starts from the one
-# before and the views are those of the best pass (reports/eco.rpt says
-# which). The passes stop at a pass that fails or finds nothing to repair.
+# not, in up to five passes of a session each (flow/eco_stage.sh). Each pass
+# starts from the one before and the views are those of the best pass
+# (reports/eco.rpt says which). A stage cut short goes on at its first
+# unfinished pass when it runs again with the same inputs.
 $(BUILD)/stamps/eco: $$(call stale,eco,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/final
-	$(call run_stage,eco,$(one_at_a_time) sh -c 'rm -f $(BUILD)/final/$(DESIGN).odb; for pass in 1 2 3 4 5; do \
-	  if [ $$pass -gt 1 ] && [ ! -f $(BUILD)/eco/pass_$$((pass - 1))/$(DESIGN).odb ]; then break; fi; \
-	  ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl \
-	    || { echo "pass $$pass failed (logs/eco.log)" >> $(BUILD)/reports/eco.rpt; break; }; done; \
-	  test -f $(BUILD)/final/$(DESIGN).odb')
+	$(call run_stage,eco,$(one_at_a_time) flow/eco_stage.sh $(BUILD) $(DESIGN) $(eco_hash) $(OPENROAD))
 
 $(BUILD)/stamps/gds: $$(call stale,gds,$$(BUILD)/final/$$(DESIGN).gds) $$(STAMPS)/eco
 	$(call run_stage,gds,FINAL_ODB=$(BUILD)/final/$(DESIGN).odb WIRE_ENDS=$(BUILD)/final/wire_ends.txt \
