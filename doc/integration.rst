@@ -11,15 +11,11 @@ each port is specified in `Slice interface <interface.rst>`_, and the
 floorplan and budgets are derived in `Merrittite-SLC slice design
 <plan.rst>`_.
 
-The block is not signed off on its present RTL. Run Q (``runs/run_q.rst``)
-laid out both revisions from it, and run R (``runs/run_r.rst``) reran their
-ECO stage, GDS and views at commit 39a86aa. Revision 1's whole sign-off in
-run R failed only on two pending rows that had nothing left under them, with
-every timing and electrical item passed. Revision 2's layout of run R has
-not been judged, and its open figures are in ``signoff/pending``. The
-figures below are of revision 1 in run R unless they name another run. Run
-P (``runs/run_p.rst``), of the RTL at commit 55de78f, is the last whole
-sign-off of revision 2.
+The block is not signed off on its present RTL. Run S (``runs/run_s.rst``)
+laid out both revisions from it, and its open figures are in
+``signoff/pending``. The figures below are of the last sign-offs, run R for
+revision 1 and run P for revision 2, on earlier RTL, unless they name another
+run.
 
 
 Clocks

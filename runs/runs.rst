@@ -486,6 +486,28 @@ ideal clocks before the tree, and hold at FF after it.
      - not measured
      - `run_r <run_r.rst>`_
 
+   * - S, both revisions from an empty result, revision 1
+     - dc01e56 (ECO stage 439bb64)
+     - ECO stage, first pass kept; second pass running; no sign-off
+     - -63.2 (flow; -142.1 finished)
+     - -2.27
+     - +4.5 at FF (flow)
+     - 0
+     - 0 router violations; no DRC run
+     - not measured
+     - `run_s <run_s.rst>`_
+
+   * - S, revision 2
+     - dc01e56
+     - finished layout; ECO stage stopped in its first pass
+     - -260.9 (flow)
+     - -50.0
+     - +3.2 at FF (flow)
+     - 0
+     - 0 router violations in detailed routing; no DRC run
+     - not measured
+     - `run_s <run_s.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
 of run R in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
