@@ -217,6 +217,18 @@ proc setup_slack_of_inputs {cell} {
 set skew_margin 10.0
 set skew_budget 70.0
 
+# Each skew step visits at most the worst skew_reach registers of a pass,
+# ordered by slack, and leaves the rest to the next pass. Each visit finds the
+# timing again: in run S's revision 1 (14 ns of failing setup) the two steps
+# and repair_design took 3406 s of the first pass.
+set skew_reach 150
+
+proc worst_first {pairs} {
+  global skew_reach
+  set sorted [lsort -real -increasing -stride 2 -index 1 $pairs]
+  return [lrange $sorted 0 [expr {2 * $skew_reach - 1}]]
+}
+
 proc skew_taps {} {
   global skew_margin skew_budget corners
   sta::find_timing
@@ -228,7 +240,7 @@ proc skew_taps {} {
     lappend failing [get_full_name $output] $launch
   }
   set taps {}
-  foreach {output_name launch} $failing {
+  foreach {output_name launch} [worst_first $failing] {
     set output [get_pins $output_name]
     set cell [get_cells -of_objects $output]
     set inst [sta::sta_to_db_inst $cell]
@@ -308,7 +320,7 @@ proc skew_delays {} {
   }
   set added 0
   set serial 0
-  foreach {cell_name capture} $failing {
+  foreach {cell_name capture} [worst_first $failing] {
     set cell [get_cells $cell_name]
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -581,10 +593,12 @@ proc repair_pass {pass fix_setup} {
   }
   sta::arrivals_invalid
   puts $report "pass $pass: registers clocked earlier for setup [expr {[llength $taps] / 2}]"
+  lap "pass $pass, earlier launch"
   estimate_changed_nets
   set delays [skew_delays]
   puts $report "pass $pass: clock buffers added for later capture $delays"
   flush $report
+  lap "pass $pass, later capture"
 
   # scan_en nets are repaired with the case lifted, since it hides them.
   # The 5% slew margin covers the step from these estimates to extraction, which

@@ -10,12 +10,22 @@
 # goes on at its first unfinished pass with the result a whole run would give,
 # since each pass reads only the files of the pass before.
 #
-# usage: flow/eco_stage.sh BUILD DESIGN HASH OPENROAD-COMMAND...
+# PASSES bounds the number of passes (1 to 5). A pass's result does not
+# depend on the bound, so the marks hold the hash of the stage's inputs
+# without it, and a stage run again with a larger bound goes on where a
+# smaller one stopped.
+#
+# usage: flow/eco_stage.sh BUILD DESIGN HASH PASSES OPENROAD-COMMAND...
 set -uo pipefail
 build=$1
 design=$2
 hash=$3
-shift 3
+bound=$4
+shift 4
+case "$bound" in
+  [1-5]) ;;
+  *) echo "eco_stage.sh: PASSES must be 1 to 5, not '$bound'" >&2; exit 2 ;;
+esac
 passes=$build/eco
 report=$build/reports/eco.rpt
 final=$build/final/$design.odb
@@ -33,6 +43,12 @@ else
 fi
 
 for pass in 1 2 3 4 5; do
+  if [ "$pass" -gt "$bound" ]; then
+    if [ -f "$passes/pass_$bound/$design.odb" ]; then
+      echo "passes after pass $bound not run (ECO_PASSES=$bound)" >> "$report"
+    fi
+    break
+  fi
   if [ "$pass" -gt 1 ] && [ ! -f "$passes/pass_$((pass - 1))/$design.odb" ]; then
     break
   fi

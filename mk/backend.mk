@@ -7,7 +7,8 @@ cts_hash = $(call chain,placed,flow/settings.tcl flow/cts.tcl flow/hold.tcl flow
 global_route_hash = $(call chain,cts,flow/settings.tcl flow/global_route.tcl flow/hold.tcl flow/clock.tcl $(sdc_files))
 route_hash = $(call chain,global_route,flow/settings.tcl flow/detail_route.tcl)
 final_hash = $(call chain,route,flow/settings.tcl flow/finish.tcl $(sdc_files))
-eco_hash = $(call chain,final,flow/settings.tcl flow/eco_stage.sh flow/eco.tcl flow/hold.tcl flow/clock.tcl $(sdc_files))
+eco_pass_hash = $(call chain,final,flow/settings.tcl flow/eco_stage.sh flow/eco.tcl flow/hold.tcl flow/clock.tcl $(sdc_files))
+eco_hash = $(shell echo $(eco_pass_hash) $(ECO_PASSES) | sha256sum | cut -c1-16)
 gds_hash = $(call chain,eco,flow/wire_ends.py flow/gds.py flow/picture.py)
 views_hash = $(call chain,eco,flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl $(sdc_files))
 
@@ -42,9 +43,11 @@ $(BUILD)/stamps/final: $$(call stale,final,$$(BUILD)/finish.odb) $$(STAMPS)/rout
 # not, in up to five passes of a session each (flow/eco_stage.sh). Each pass
 # starts from the one before and the views are those of the best pass
 # (reports/eco.rpt says which). A stage cut short goes on at its first
-# unfinished pass when it runs again with the same inputs.
+# unfinished pass when it runs again with the same inputs. ECO_PASSES bounds
+# the passes (make eco ECO_PASSES=2); the bound is part of the stage's hash.
+ECO_PASSES ?= 5
 $(BUILD)/stamps/eco: $$(call stale,eco,$$(BUILD)/final/$$(DESIGN).odb) $$(STAMPS)/final
-	$(call run_stage,eco,$(one_at_a_time) flow/eco_stage.sh $(BUILD) $(DESIGN) $(eco_hash) $(OPENROAD))
+	$(call run_stage,eco,$(one_at_a_time) flow/eco_stage.sh $(BUILD) $(DESIGN) $(eco_pass_hash) $(ECO_PASSES) $(OPENROAD))
 
 $(BUILD)/stamps/gds: $$(call stale,gds,$$(BUILD)/final/$$(DESIGN).gds) $$(STAMPS)/eco
 	$(call run_stage,gds,FINAL_ODB=$(BUILD)/final/$(DESIGN).odb WIRE_ENDS=$(BUILD)/final/wire_ends.txt \
