@@ -11,11 +11,11 @@ each port is specified in `Slice interface <interface.rst>`_, and the
 floorplan and budgets are derived in `Merrittite-SLC slice design
 <plan.rst>`_.
 
-The block is not signed off on its present RTL. Run S (``runs/run_s.rst``)
-laid out both revisions from it, and its open figures are in
-``signoff/pending``. The figures below are of the last sign-offs, run R for
-revision 1 and run P for revision 2, on earlier RTL, unless they name another
-run.
+The block is not signed off. The figures below are of run S
+(``runs/run_s.rst``), whose whole sign-off of both revisions ran at commit
+83b3213 on the RTL of dc01e56, and its misses are listed in
+``signoff/pending``. The present commit changes the tracker's grant logic and
+the synthesis script (``runs/run_t.rst``), and has not been signed off.
 
 
 Clocks
@@ -49,9 +49,8 @@ registers, so the parent balances its side of each interface against that
 arrival and not against the clock pin. The timing models are written with
 the routed clock tree, so their arcs at the clock pins already contain the
 insertion delay. The slice's own limit holds every port register within
-53.3 ps of the mean arrival. In run R's sign-off of revision 1 the port
-registers were within 27.0 ps of it at SS, and in run P's sign-off of
-revision 2 within 31.6 ps.
+53.3 ps of the mean arrival. In run S's sign-off the port registers were
+within 35.3 ps of it at SS in revision 1 and within 29.2 ps in revision 2.
 
 
 Resets
@@ -102,7 +101,7 @@ one a cycle. A crosspoint that returns credits two cycles after their beats
 must therefore grant ten. With fewer credits the slice stays correct, but hits
 issue only as credits return. The testbench's workload run grants ten TXDAT
 credits, each returned two cycles after its beat, and measured 30.0 GB/s in
-the whole sign-off of run R.
+the whole sign-off of run S.
 
 
 Port budgets
@@ -200,9 +199,9 @@ Static IR drop is limited to 2% of the supply on each rail, which is 14 mV at
 0.7 V. The slice is one level, so it uses the whole 2% itself, counted from
 its own supply straps. In the chip the parent's drop to those
 straps adds to the slice's drop, so the chip's budget must cover both, or the
-slice must be signed off again with a smaller share. The sign-off of run R
-measured 1.59% on VSS (11.1 mV) and 1.51% on VDD in revision 1, and that of
-run P 1.59% and 1.50% in revision 2, within the limit.
+slice must be signed off again with a smaller share. The sign-off of run S
+measured 1.59% on VSS (11.1 mV) and 1.50% on VDD in revision 1, and
+1.60% (11.2 mV) and 1.54% in revision 2, within the limit.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +211,11 @@ run P 1.59% and 1.50% in revision 2, within the limit.
      - Power (mW)
      - Source
    * - Standard cells, sustained workload
-     - 18.0
-     - Idle-power check of run R, revision 1, on its final netlist and
+     - 18.1
+     - Idle-power check of run S, revision 1, on its final netlist and
        parasitics
    * - Standard cells, idle with clocks running
-     - 2.3
+     - 2.5
      - Same
    * - Nine fakeram7_256x256 and four fakeram7_128x64
      - 51
@@ -247,11 +246,11 @@ taken the added buffer and the slice's north edge has moved south.
    * - 1 (``slc_slice``)
      - 313.20 x 263.52, core 308.88 x 259.20
      - 50% at RTL freeze
-     - Not signed off on this RTL; the README's table gives the results
+     - Not signed off (run S: setup, clock slew and skew missed)
    * - 2 (``slc_slice_r2``)
      - 313.20 x 235.44, core 308.88 x 231.12
      - 56%
-     - Not signed off on this RTL; the README's table gives the results
+     - Not signed off (run S: setup, clock slew and skew missed)
 
 The core is 2.16 um inside the die on every side. Both revisions keep the
 macros in place. The west, east and south pins have the same shapes, layers

@@ -6,8 +6,10 @@ RTL of commit dc01e56, which mends the filter eviction that still snooped a
 cluster that had answered a SnpShared with state I. The flow scripts up to
 the finished layout are those of bf8eb9b. The targets were ``make
 REVISION=1 cts THREADS=7``, then ``make REVISION=N final THREADS=7
-one_at_a_time=`` for both side by side, then the ECO stage of commit 439bb64
-(``make REVISION=N gds views``). No sign-off was run.
+one_at_a_time=`` for both side by side, then the ECO stage, first at commit
+439bb64 and again at 83b3213, and the whole sign-off at 83b3213 (``make
+REVISION=N signoff-level ECO_PASSES=2 SIGNOFF_FLAGS="--record -j 6"``, both
+revisions side by side).
 
 Stages
 ------
@@ -83,31 +85,120 @@ endpoints. A trial with two area-flow rounds in place of four (``&nf -F
 ECO stage
 ---------
 
-The ECO stage of 439bb64 ranks passes by the sign-off items they fail,
-moves load pins that repair_design leaves over the slew limit behind a new
-buffer, and resumes at its first unfinished pass.
-From ``reports/eco.rpt`` of revision 1 (flow extraction)::
+The first attempt at the ECO stage (commit 439bb64, up to five passes) was
+cut short by the end of a session in revision 1's second pass and in revision
+2's first. Its first pass on revision 1 reached -63.2 ps at SS (2.27 ns in
+all), and its useful-skew steps and repair_design took 3,406 s, because they
+find the timing again after every buffer and visited every failing register.
 
+The stage was then run again from the finished layouts at commit 83b3213,
+which bounds the number of passes (``ECO_PASSES``) and lets each skew step
+visit the worst 150 registers of a pass. Both revisions ran side by side at
+``THREADS=7`` with ``one_at_a_time=`` and were stopped after their second
+pass, then given ``make REVISION=N signoff-level ECO_PASSES=2``, which took
+the two passes as they stood. From ``reports/eco.rpt`` (flow extraction)::
+
+    revision 1
     before: setup_ss -142.1 hold_ss 18.5 setup_ff 210.7 hold_ff -1.9 slew 110 capacitance 0
-    balancing chains trimmed 100, buffers removed 100
-    pass 1: registers clocked earlier for setup 101
-    pass 1: clock buffers added for later capture 342
-    pass 1: load pins moved behind slew buffers 0
-    pass 1: cells added 667, resized 416, moved 0, removed 106
-    pass 1 after: setup_ss -63.2 hold_ss 19.8 setup_ff 210.8 hold_ff 4.5 slew 0 capacitance 0
-    pass 1: router violations 0, antenna violations 0
-    views written from pass 1
-    ss  setup wns -63.2 ps  tns -2268.4 ps  hold wns 19.8 ps
-    ss  clk sinks 16596, latency 524 to 608 ps, spread 84 ps
+    pass 1: registers clocked earlier for setup 84
+    pass 1: clock buffers added for later capture 177
+    pass 1 after: setup_ss -68.3 hold_ss 20.3 setup_ff 210.6 hold_ff 5.1 slew 0 capacitance 0
+    pass 2: registers clocked earlier for setup 3
+    pass 2: clock buffers added for later capture 98
+    pass 2 after: setup_ss -28.0 hold_ss 15.9 setup_ff 215.8 hold_ff 4.5 slew 0 capacitance 0
+    views written from pass 2
+    ss  clk sinks 16596, latency 524 to 609 ps, spread 85 ps
 
-The useful-skew steps and repair_design of the first pass took 3,406 s,
-against 360 s in run R, because they visit each failing register in turn;
-the detailed route took 1,970 s. No pass left a slew pin for the new
-buffers. The spread of the clock arrivals at SS grew from 81 to 84 ps, over
-the 80 ps skew target. The second pass was running when this record was
-written. Revision 2's ECO stage was stopped while it read its first pass's
-database: with 50 ns of failing setup, its first pass alone would have
-outlasted the session.
+    revision 2
+    before: setup_ss -260.9 hold_ss 16.9 setup_ff 229.8 hold_ff 3.2 slew 233 capacitance 0
+    pass 1: registers clocked earlier for setup 120
+    pass 1: clock buffers added for later capture 180
+    pass 1: load pins moved behind slew buffers 8
+    pass 1 after: setup_ss -132.6 hold_ss 16.9 setup_ff 229.8 hold_ff 2.9 slew 0 capacitance 0
+    pass 1: router violations 1, antenna violations 0
+    pass 1 not kept, worse than the finished database: 1 router violations
+    pass 2: registers clocked earlier for setup 4
+    pass 2: clock buffers added for later capture 123
+    pass 2 after: setup_ss -92.3 hold_ss 31.5 setup_ff 210.7 hold_ff 5.4 slew 0 capacitance 0
+    pass 2: router violations 0, antenna violations 0
+    views written from pass 2
+    ss  clk sinks 16596, latency 479 to 573 ps, spread 93 ps
 
-Not run: the rest of both ECO stages, the GDS and views, any sign-off or own
-check, and ``make check-pins``.
+In revision 1's first pass the step for later capture took 2,396 s for 177
+buffers and the earlier launch 350 s. Revision 2's first pass tore up 3,465
+nets, and its detailed route took about an hour and a half beside revision
+1's. The stage's log of each revision was overwritten when the stage was
+resumed to take its two passes, so the other step times are lost.
+
+The ECO's skew steps bound each register against the earliest and latest
+clock pins as they stand at the start of the pass, so the spread can grow
+from pass to pass. It was 81 ps at SS on revision 1's finished layout, before
+any ECO step, and 85 and 93 ps after the second passes.
+
+Sign-off
+--------
+
+Both sign-offs ran side by side with ``-j 6``, revision 1 for about 1 h 55 min
+and revision 2 for about 1 h 40 min, with the own checks beside each. The
+verdicts::
+
+    SIGNOFF FAIL slc_slice (not signed off): 26 passed; failed: clocks; open: slack
+    SIGNOFF FAIL slc_slice_r2 (not signed off): 26 passed; failed: clocks, electrical; open: slack
+
+Revision 2's electrical check failed only on its pending row, which listed
+slew pins that the second ECO pass had mended (``nothing fails under the
+pending row slc_slice_r2:electrical``). The row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - Revision 1
+     - Revision 2
+   * - Setup at SS, func
+     - -28.0 ps, 35 endpoints, 0.27 ns
+     - -92.3 ps, 169 endpoints, 4.01 ns
+   * - Setup at TT and FF
+     - +141.5 and +213.8 ps
+     - +152.2 and +220.5 ps
+   * - Hold at FF, TT and SS
+     - +4.5, +15.8 and +17.6 ps
+     - +1.7, +7.4 and +18.8 ps
+   * - Slew and capacitance pins over
+     - 0
+     - 0
+   * - Clock slew at TT (limit 60 ps)
+     - 63.6 ps, 14 pins
+     - 80.5 ps, 5 pins
+   * - Port-register skew at SS (limit 53.3 ps)
+     - 35.3 ps
+     - 29.2 ps
+   * - Skew at SS, TT and FF (own check, limit 80 ps)
+     - 81.3, 66.0 and 59.8 ps
+     - 88.8, 66.8 and 64.5 ps
+   * - IR drop, VSS and VDD
+     - 1.59% and 1.50%
+     - 1.60% and 1.54%
+   * - Idle power (own check)
+     - 13.9%
+     - 13.1%
+   * - Utilization (own check)
+     - 54.5%
+     - 61.3%
+
+Routing, DRC, LVS, equivalence, gate simulation, crossings, structure,
+power, the bench, coverage and mutants passed on both, and the frozen check
+on revision 2. The own scan, four-state, SLVT, idle-power and utilization
+checks passed on both. ``make check-pins`` on the two final databases::
+
+    kept_pins 1522 of 1522 west, east and south unchanged, 108 north in order, 0 differences pass
+
+The worst setup path of revision 1 runs from ``u_tracker.valid[0]`` to the
+enable of a clock gate, and revision 2's from ``u_chi_link.data_header[15]``
+to the enables of two clock gates, followed by the line-buffer grant
+(``s1_entry`` to ``wb_busy``) and the bank read chain (``bg_capture_bank``
+to ``fill_rxdat_staged``). The clock slew misses are on register clock pins
+driven by a balancing BUFx2 (``clkbal_3640`` and ``clkbal_2521``), which
+carries the clock pins that the ECO's earlier-launch step moved onto it.
+
+Not run: passes 3 to 5 of the ECO stage.

@@ -487,28 +487,39 @@ ideal clocks before the tree, and hold at FF after it.
      - `run_r <run_r.rst>`_
 
    * - S, both revisions from an empty result, revision 1
-     - dc01e56 (ECO stage 439bb64)
-     - ECO stage, first pass kept; second pass running; no sign-off
-     - -63.2 (flow; -142.1 finished)
-     - -2.27
-     - +4.5 at FF (flow)
+     - dc01e56 (ECO stage and sign-off 83b3213)
+     - two ECO passes (pass 2 kept), whole sign-off: SIGNOFF FAIL
+     - -28.0
+     - -0.27
+     - +4.5 at FF
      - 0
-     - 0 router violations; no DRC run
-     - not measured
+     - routing and DRC checks pass
+     - 16,754 (cells, sign-off)
      - `run_s <run_s.rst>`_
 
    * - S, revision 2
-     - dc01e56
-     - finished layout; ECO stage stopped in its first pass
-     - -260.9 (flow)
-     - -50.0
-     - +3.2 at FF (flow)
+     - dc01e56 (ECO stage and sign-off 83b3213)
+     - two ECO passes (pass 2 kept), whole sign-off: SIGNOFF FAIL
+     - -92.3
+     - -4.01
+     - +1.7 at FF
      - 0
-     - 0 router violations in detailed routing; no DRC run
-     - not measured
+     - routing and DRC checks pass
+     - 16,907 (cells, sign-off)
      - `run_s <run_s.rst>`_
 
+   * - T, grant logic and mapping, revision 1
+     - the commit that adds run_t.rst
+     - global route (``THREADS=4``)
+     - -21.8 (global route)
+     - -0.05
+     - +19.0 at FF (global route)
+     - 0
+     - not routed
+     - 11,457 (synthesis, without macros)
+     - `run_t <run_t.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
-of run R in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
+of run S in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
 stage and AW slots rows give setup at placement and after the tree.
