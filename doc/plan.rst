@@ -962,6 +962,13 @@ distant sinks and the wire load that the estimates leave out. Cycle 1 grows with
 registers give the 34 addresses), so it must close at the size chosen at
 freeze.
 
+Synthesis balances the logic for depth before ABC maps it (``&synch2`` and
+``&if -g`` ahead of ``&nf``). The ``&nf`` mapper takes each gate as one unit
+of delay, and its area rounds let every path grow to the depth of the deepest
+one, which in the slice is 16 gates without the balancing and 14 with it.
+The line-buffer grant is the path that this hurts most, since its ORs over
+the 24 entries were mapped as chains of OR5 cells (``runs/run_t.rst``).
+
 Margins
 -------
 
@@ -983,7 +990,9 @@ repair estimates new wire at twice that RC, because the router took about
 twice the Steiner length for the long nets that run K's ECO stage added. A
 pass then legalizes and routes the changed nets and extracts again. Up to five
 passes run, each in an OpenROAD session of its own and each from the layout of
-the pass before, while anything is still short. A pass that ran to its end is
+the pass before, while anything is still short. ``ECO_PASSES`` limits the
+number of passes, and a later run with a higher limit goes on from the last
+pass that ran. A pass that ran to its end is
 marked with the stage's input hash, and a stage cut short goes on at its first
 unfinished pass when it runs again with the same inputs. Later passes repair slew and
 hold as the first one does, but their setup repair is run without buffering
@@ -1022,6 +1031,10 @@ by the hold slack into the register and the setup slack out of it, each less
 10 ps, and no register may come more than 70 ps after the earliest clock pin.
 Both bounds leave 10 ps of the 80 ps skew target to the routing of the moved
 clock pins. Each BUFx2 adds about 17 ps at SS.
+
+Each of the two moves visits at most the 150 registers of a pass with the
+worst slack, because the timing is found again after every buffer. With 14 ns
+of failing setup, the two moves took most of an hour of the first pass.
 
 Link credits
 ------------

@@ -80,7 +80,7 @@ opt
 set period_ps [expr {round(1000 * [dict get [lindex [dict get $design clocks] 0] period_ns])}]
 set script [open $out/abc.script w]
 puts $script "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash"
-puts $script "&get -n; &dch -f; &nf -D $period_ps; &put"
+puts $script "&get -n; &st; &synch2; &if -g -K 6; &st; &dch -f; &nf -D $period_ps; &put"
 puts $script "upsize -D $period_ps; dnsize -D $period_ps; stime -p"
 close $script
 set constraints [open $out/abc.constr w]

@@ -545,9 +545,23 @@ module tracker
 
   assign issue_chained = |issue_vector;
 
+  // the entry in s1, one-hot and registered, so that the per-entry conditions below start
+  // from flip-flops rather than from a decode of s1_entry
+  logic [N-1:0] s1_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      s1_fresh <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        s1_fresh[i] <= issue_lookup && issue_entry == EB'(i);
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      fresh[i] = s1_valid && s1_entry == EB'(i);
+      fresh[i] = s1_fresh[i];
       waiting_now[i] = waiting[i] || (fresh[i] && issue_chained);
       looking_now[i] = looking[i] || (fresh[i] && !issue_chained);
     end
@@ -976,9 +990,9 @@ module tracker
                               fill_open ? first_one_hot(fill_request & ~pair_request) : '0;
   assign wb_grant_entries = pair_grant ? first_one_hot(pair_request) :
                             wb_open ? first_one_hot(wb_request & ~pair_request) : '0;
-  assign fill_grant = |fill_grant_entries;
+  assign fill_grant = fill_open && |(fill_request & (wb_open ? '1 : ~wb_request));
   assign fill_grant_index = first_free(fill_busy);
-  assign wb_grant = |wb_grant_entries;
+  assign wb_grant = wb_open && |(wb_request & (fill_open ? '1 : ~fill_request));
   assign wb_grant_index = first_free(wb_busy);
 
   // outbound responses and snoops
@@ -1464,7 +1478,8 @@ module tracker
   // per-entry conditions
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      started[i] = valid[i] && !waiting_now[i] && !replay_ready[i] && !looking_now[i] && !hold[i];
+      // an entry in s1 is waiting or looking, whichever its chain says
+      started[i] = valid[i] && !waiting[i] && !looking[i] && !fresh[i] && !replay_ready[i] && !hold[i];
       snoops_done[i] = !snp_todo[i] && snp_pending[i] == '0;
       buffers_ready[i] = (!need_fill[i] || has_fill[i]) && (!need_wb[i] || has_wb[i]);
       sending[i] = send_second && send_entry == EB'(i);

@@ -357,3 +357,18 @@ These remain open:
 * The bench cannot see whether a unit's clock is gated, so a gating fault
   passes the bench and the mutant check, and only the idle-power check on the
   layout shows it.
+
+The draw of run T's RTL
+-----------------------
+
+Run T's change to the tracker moves its line numbers, so the sign-off draws
+other mutants (``runs/run_t.rst``). On that RTL the full draw caught 28 of 30
+and the control draw 15 of 20. Survivors 23, 25, 91, 100, 101 and 106 make
+the changes of mutants 23, 24, 91, 101, 102 and 108 above. Survivor 109 is
+new: ``u_snoop_filter.sf_hit`` stuck at 1 where the filter row is rewritten
+for a request that neither reads nor owns the line. From a reading of
+``rtl/snoop_filter.sv``, only a WriteBackFull, WriteEvictFull or Evict that
+misses the filter reaches that branch, which needs a copyback that crosses
+the filter eviction of its line. This was not tried in simulation, and the
+mutant has no test yet.
+
