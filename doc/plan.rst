@@ -1005,9 +1005,11 @@ SLVT cells are allowed in these setup repairs only. A pass whose route leaves
 a net unrouted, or loses more than 1% of the minimum-area patches of the
 route, fails and ends the stage. The final views start as the finished layout
 and are replaced by a pass only if its route is clean, no slack or count of
-slew or capacitance pins is worse than on the finished layout, and it fails
-fewer of the sign-off's slack and electrical items than the views it replaces
-(any slack below zero; any slew or capacitance pin), or as many with fewer
+slew, capacitance or clock pins is worse than on the finished layout, the
+clock spread stays within the skew target or below its start, and it fails
+fewer of the sign-off's slack, electrical and clock items than the views it
+replaces (any slack below zero; any slew or capacitance pin; a clock pin over
+the slew bound or a spread over 80 ps), or as many with fewer
 slew and capacitance pins, or as many pins and a better worst slack. A first pass often trades some setup slack for hold and
 slew, and its router violations are left to the next pass, so a pass that is
 not kept still feeds the next one. Each pass writes its layout before it
@@ -1021,9 +1023,19 @@ launches a failing path to a buffer higher up its leaf's branch (useful
 skew). The move is bounded by the setup slack into the register, less 10 ps,
 and by the hold slack out of it, which must stay at 10 ps or more in each
 corner. A step up the tree is about twice as long at SS as at FF, so the hold
-slack is judged corner by corner. A leaf buffer that the move leaves without a
-load is removed. No register may come more than 70 ps before the latest clock
-pin.
+slack is judged corner by corner. No register may come more than 70 ps before
+the latest clock pin. The moved pins load the buffer that drives their new
+net, which slows that net's pins and every sink below it. The last move onto a
+net is therefore undone while one of the net's pins is over 57 ps of slew at
+SS, or while the net lies above the latest clock pin and that pin has come
+later than before the moves. A leaf buffer that the kept moves leave without a
+load is removed.
+
+The sign-off holds clock-pin slew to 60 ps at TT, a corner that the flow does
+not load. On the clock tree of run U, with placement estimates, no clock
+pin's slew at TT was over 0.93 of its slew at SS, so the ECO counts clock pins over 62 ps at SS. The spread is
+read at SS from arrivals without the 5% late derate, as the skew target counts
+them.
 
 A register that captures a failing path then takes its clock later, through
 one to three BUFx2 cells of its own placed beside it. The delay is bounded

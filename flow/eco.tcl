@@ -43,6 +43,7 @@ proc violations {} {
   lappend found slew [regexp -all {VIOLATED} $checks]
   tee -variable checks -quiet {report_check_types -max_capacitance -violators}
   lappend found capacitance [regexp -all {VIOLATED} $checks]
+  lappend found {*}[clock_figures]
   return $found
 }
 
@@ -177,6 +178,39 @@ proc main_clock_sinks {} {
   return $sinks
 }
 
+# clock-pin slew and spread
+# The sign-off holds clock-pin slew to 60 ps at the typical corner, which these
+# sessions do not load. On run U's clock tree, with placement estimates, no
+# clock pin's typical slew was over 0.93 of its slew at SS, so the ECO holds
+# clock pins to 62 ps at SS.
+# The spread is read at SS without the 5% late derate, which scales every
+# arrival of the tree alike, since the skew target counts nominal arrivals.
+set clock_slew_ss 62.0
+set skew_limit 80.0
+
+proc clock_pin_slew {pin} {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "no slew at [get_full_name $pin]"
+  }
+  return $slew
+}
+
+proc clock_figures {} {
+  global clock_slew_ss
+  sta::find_timing
+  set over 0
+  set arrivals {}
+  foreach pin [main_clock_sinks] {
+    if {[clock_pin_slew $pin] > $clock_slew_ss} {
+      incr over
+    }
+    lappend arrivals [corner_arrival $pin ss]
+  }
+  set spread [expr {([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]) / 1.05}]
+  return [list clock_slew $over spread_ss [format %.1f $spread]]
+}
+
 # worst hold slack through a pin in each corner
 proc hold_by_corner {pin} {
   global corners
@@ -279,6 +313,87 @@ proc skew_taps {} {
     }
   }
   return $taps
+}
+
+proc latest_sink {} {
+  set latest_pin ""
+  set latest 0
+  foreach pin [main_clock_sinks] {
+    set arrival [corner_arrival $pin ss]
+    if {$latest_pin eq "" || $arrival > $latest} {
+      set latest_pin $pin
+      set latest $arrival
+    }
+  }
+  return [list $latest_pin $latest]
+}
+
+# A tap loads the buffer that drives its net, which slows the net's pins and
+# every sink below them. In run S a balancing BUFx2 took 14 moved clock pins,
+# whose slew came to 63.6 ps at TT, and the spread of revision 2 grew from 68
+# to 93 ps over two passes. The last tap onto a net is undone while the net
+# has a pin over the slew bound, or while the net lies above the latest sink
+# and that sink is later than before the taps.
+set tap_slew_margin 5.0
+
+proc tapped_net_over {net} {
+  global clock_slew_ss tap_slew_margin
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[clock_pin_slew $pin] > $clock_slew_ss - $tap_slew_margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_back_taps {moves latest} {
+  set block [ord::get_db_block]
+  set undone 0
+  while {[llength $moves]} {
+    estimate_changed_nets
+    sta::find_timing
+    set tapped {}
+    foreach move $moves {
+      dict set tapped [[lindex $move 1] getName] 1
+    }
+    set culprits {}
+    foreach name [dict keys $tapped] {
+      if {[tapped_net_over [$block findNet $name]]} {
+        dict set culprits $name 1
+      }
+    }
+    lassign [latest_sink] pin arrival
+    if {$arrival > $latest + 1.0} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL"} {
+        if {[dict exists $tapped [$net getName]]} {
+          dict set culprits [$net getName] 1
+          break
+        }
+        set driver [output_pin $net]
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} break
+        set inst [$driver getInst]
+        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+      }
+    }
+    if {![dict size $culprits]} break
+    foreach name [dict keys $culprits] {
+      for {set index [expr {[llength $moves] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $moves $index] iterm tap leaf
+        if {[$tap getName] eq $name} {
+          $iterm disconnect
+          $iterm connect $leaf
+          set moves [lreplace $moves $index $index]
+          incr undone
+          break
+        }
+      }
+    }
+    sta::arrivals_invalid
+  }
+  return [list $moves $undone]
 }
 
 # A buffer whose output drives nothing goes, and so on up the tree.
@@ -584,15 +699,23 @@ proc repair_pass {pass fix_setup} {
     lap "chains trimmed"
   }
   estimate_changed_nets
-  set taps [skew_taps]
-  foreach {iterm net} $taps {
-    set leaf_net [$iterm getNet]
+  sta::find_timing
+  set latest [lindex [latest_sink] 1]
+  set moves {}
+  foreach {iterm net} [skew_taps] {
+    lappend moves [list $iterm $net [$iterm getNet]]
     $iterm disconnect
     $iterm connect $net
-    remove_unloaded_buffers $leaf_net
+  }
+  lassign [hold_back_taps $moves $latest] moves undone
+  foreach leaf_name [lsort -unique [lmap move $moves {[lindex $move 2] getName}]] {
+    set leaf_net [$block findNet $leaf_name]
+    if {$leaf_net ne "NULL"} {
+      remove_unloaded_buffers $leaf_net
+    }
   }
   sta::arrivals_invalid
-  puts $report "pass $pass: registers clocked earlier for setup [expr {[llength $taps] / 2}]"
+  puts $report "pass $pass: registers clocked earlier for setup [llength $moves], taps undone $undone"
   lap "pass $pass, earlier launch"
   estimate_changed_nets
   set delays [skew_delays]
@@ -785,10 +908,12 @@ set router_violations [dict get $result router_violations]
 set antennas [dict get $result antennas]
 
 # The final views are those of the best pass so far. A pass can be kept only
-# if its route is clean and no check is worse than on the finished database.
-# It then replaces the views if it fails fewer of the two sign-off items that
+# if its route is clean and no check is worse than on the finished database,
+# where the spread may grow up to the skew target.
+# It then replaces the views if it fails fewer of the three sign-off items that
 # the ECO repairs (slack: any setup or hold slack below zero; electrical: any
-# slew or capacitance pin), or as many with fewer slew and capacitance pins, or
+# slew or capacitance pin; clocks: a clock pin over the slew bound or a spread
+# over the skew target), or as many with fewer slew and capacitance pins, or
 # as many pins and a better worst slack. In run R the fifth pass of revision 2
 # met setup (+1.0 ps) with two slew pins, and was not kept under a rule that
 # ranked pins first, so the views kept -24.2 ps and one slew pin, failing both
@@ -807,6 +932,10 @@ dict for {key start} $start_figures {
     if {$end < min($start, 0.0) - 0.5} {
       lappend worse "$key $start to $end"
     }
+  } elseif {$key eq "spread_ss"} {
+    if {$end > max($start, $skew_limit)} {
+      lappend worse "$key $start to $end"
+    }
   } elseif {$end > $start} {
     lappend worse "$key $start to $end"
   }
@@ -819,6 +948,7 @@ if {$antennas > 0} {
 }
 
 proc ranking {figures} {
+  global skew_limit
   set pins [expr {[dict get $figures slew] + [dict get $figures capacitance]}]
   set worst 0.0
   dict for {key slack} $figures {
@@ -826,7 +956,8 @@ proc ranking {figures} {
       set worst [expr {min($worst, $slack)}]
     }
   }
-  set failing [expr {($worst < 0.0) + ($pins > 0)}]
+  set clock [expr {[dict get $figures clock_slew] > 0 || [dict get $figures spread_ss] > $skew_limit}]
+  set failing [expr {($worst < 0.0) + ($pins > 0) + $clock}]
   return [list $failing $pins $worst]
 }
 
