@@ -526,7 +526,7 @@ The tree builder builds a tree only on the nets that it is given: each gated
 net, each ungated buffer's net and ``reg_clk``. The trunk stays as built, and
 each tap buffer drives its tile's gates and its ungated buffer over one net,
 because a tree on that net would toggle while the slice is idle. A tap net has
-two to nine loads in revision 1. Leaf clusters hold at
+two to nine loads in revision 1. The builder is asked for leaf clusters of at
 most 20 sinks within 30 um, because leaf nets are routed on M2 and M3, which
 have twice the resistance of M5. The arrays' clock pins are taken off before the
 trees are built, since the builder would give them a tree of their own, and
@@ -1026,16 +1026,21 @@ corner. A step up the tree is about twice as long at SS as at FF, so the hold
 slack is judged corner by corner. No register may come more than 70 ps before
 the latest clock pin. The moved pins load the buffer that drives their new
 net, which slows that net's pins and every sink below it. The last move onto a
-net is therefore undone while one of the net's pins is over 57 ps of slew at
-SS, or while the net lies above the latest clock pin and that pin has come
-later than before the moves. A leaf buffer that the kept moves leave without a
+net is therefore undone while one of the net's pins is within 5 ps of the
+clock slew limit at TT, or while the net lies above the latest clock pin and
+that pin has come later than before the moves. A leaf buffer that the kept moves leave without a
 load is removed.
 
-The sign-off holds clock-pin slew to 60 ps at TT, a corner that the flow does
-not load. On the clock tree of run U, with placement estimates, no clock
-pin's slew at TT was over 0.93 of its slew at SS, so the ECO counts clock pins over 62 ps at SS. The spread is
-read at SS from arrivals without the 5% late derate, as the skew target counts
-them.
+The sign-off holds clock-pin slew to 60 ps at TT. On run U's extracted layout
+the slew of a clock pin at TT ran from 0.69 to 0.96 of its slew at SS, so no
+bound at SS stands for it, and the ECO sessions load TT as a third corner.
+The clock pins of a leaf that are within 5 ps of the limit at TT move to a
+copy of the leaf buffer placed at their centre, on the same input net, so
+that they keep the leaf's depth. Every other pin of the leaf that is nearer
+to that centre than to the buffer goes with them. In run U the tree stage
+left a leaf of eight registers 52 um wide, whose three far pins came to 67 to
+69 ps at TT. The spread is read at SS from arrivals without the 5% late
+derate, as the skew target counts them.
 
 A register that captures a failing path then takes its clock later, through
 one to three BUFx2 cells of its own placed beside it. The delay is bounded

@@ -2,6 +2,11 @@ source flow/settings.tcl
 source flow/hold.tcl
 source flow/clock.tcl
 
+# The sign-off bounds clock-pin slew at TT. On run U's extracted layout the
+# typical slew of a clock pin ran from 0.69 to 0.96 of its slew at SS, so no
+# bound at SS stands for it, and these sessions load TT as a third corner.
+lappend corners tt
+
 set final_dir $build_dir/final
 set reports $build_dir/reports
 file mkdir $reports $final_dir
@@ -30,6 +35,8 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $start_spef
 }
+array set scene_keys {-scenes tt}
+set tt_scene [sta::parse_scenes_or_all scene_keys]
 lap "read"
 
 proc violations {} {
@@ -178,31 +185,32 @@ proc main_clock_sinks {} {
   return $sinks
 }
 
-# clock-pin slew and spread
-# The sign-off holds clock-pin slew to 60 ps at the typical corner, which these
-# sessions do not load. On run U's clock tree, with placement estimates, no
-# clock pin's typical slew was over 0.93 of its slew at SS, so the ECO holds
-# clock pins to 62 ps at SS.
-# The spread is read at SS without the 5% late derate, which scales every
-# arrival of the tree alike, since the skew target counts nominal arrivals.
-set clock_slew_ss 62.0
+# clock-pin slew at TT and spread at SS
+# The spread is read without the 5% late derate, which scales every arrival
+# of the tree alike, since the skew target counts nominal arrivals.
+set clock_slew_limit 60.0
 set skew_limit 80.0
 
 proc clock_pin_slew {pin} {
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} {
-    error "no slew at [get_full_name $pin]"
+  global tt_scene
+  set slew 0.0
+  foreach rise_fall {rise fall} {
+    set text [[lindex [$pin vertices] 0] slew_scenes_string $rise_fall $tt_scene max 0 4]
+    if {![string is double -strict $text]} {
+      error "no slew at [get_full_name $pin]: $text"
+    }
+    set slew [expr {max($slew, $text)}]
   }
   return $slew
 }
 
 proc clock_figures {} {
-  global clock_slew_ss
+  global clock_slew_limit
   sta::find_timing
   set over 0
   set arrivals {}
   foreach pin [main_clock_sinks] {
-    if {[clock_pin_slew $pin] > $clock_slew_ss} {
+    if {[clock_pin_slew $pin] > $clock_slew_limit} {
       incr over
     }
     lappend arrivals [corner_arrival $pin ss]
@@ -332,16 +340,16 @@ proc latest_sink {} {
 # every sink below them. In run S a balancing BUFx2 took 14 moved clock pins,
 # whose slew came to 63.6 ps at TT, and the spread of revision 2 grew from 68
 # to 93 ps over two passes. The last tap onto a net is undone while the net
-# has a pin over the slew bound, or while the net lies above the latest sink
-# and that sink is later than before the taps.
+# has a pin within 5 ps of the slew limit, or while the net lies above the
+# latest sink and that sink is later than before the taps.
 set tap_slew_margin 5.0
 
 proc tapped_net_over {net} {
-  global clock_slew_ss tap_slew_margin
+  global clock_slew_limit tap_slew_margin
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[clock_pin_slew $pin] > $clock_slew_ss - $tap_slew_margin} {
+    if {[clock_pin_slew $pin] > $clock_slew_limit - $tap_slew_margin} {
       return 1
     }
   }
@@ -394,6 +402,66 @@ proc hold_back_taps {moves latest} {
     sta::arrivals_invalid
   }
   return [list $moves $undone]
+}
+
+# clock leaves split
+# In run U the tree stage left a leaf of eight registers 52 um wide behind one
+# BUFx16f, and its three far clock pins came to 67 to 69 ps at TT. The pins of
+# a leaf that are over the slew limit, less a margin, move to a copy of the
+# leaf buffer placed at their centre on the same input net, so that they keep
+# the leaf's depth. Every other pin of the leaf nearer to that centre than to
+# the buffer goes with them.
+set leaf_slew_margin 5.0
+
+proc split_slow_clock_leaves {} {
+  global clock_slew_limit leaf_slew_margin
+  set block [ord::get_db_block]
+  sta::find_timing
+  set slow {}
+  foreach pin [main_clock_sinks] {
+    if {[clock_pin_slew $pin] <= $clock_slew_limit - $leaf_slew_margin} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  set serial 0
+  dict for {net_name iterms} $slow {
+    set net [$block findNet $net_name]
+    set driver [output_pin $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf [$driver getInst]
+    lassign [load_centre $iterms] centre_x centre_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [load_centre [list $iterm]] x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) < abs($x - $leaf_x) + abs($y - $leaf_y)} {
+        lappend moved $iterm
+      }
+    }
+    foreach iterm $iterms {
+      if {$iterm ni $moved} {
+        lappend moved $iterm
+      }
+    }
+    while {[$block findInst clkleaf_[incr serial]] ne "NULL"} {}
+    set name clkleaf_$serial
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [output_pin $buffer] connect $new_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    remove_unloaded_buffers $net
+    incr added
+  }
+  return $added
 }
 
 # A buffer whose output drives nothing goes, and so on up the tree.
@@ -516,7 +584,7 @@ if {$pass == 1} {
   set late {}
 }
 flush $report
-set to_fix [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
+set to_fix [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before clock_slew] > 0}]
 if {[llength $late]} {
   set to_fix 1
 }
@@ -722,6 +790,9 @@ proc repair_pass {pass fix_setup} {
   puts $report "pass $pass: clock buffers added for later capture $delays"
   flush $report
   lap "pass $pass, later capture"
+  estimate_changed_nets
+  puts $report "pass $pass: clock leaves split for slew [split_slow_clock_leaves]"
+  flush $report
 
   # scan_en nets are repaired with the case lifted, since it hides them.
   # The 5% slew margin covers the step from these estimates to extraction, which
