@@ -14,8 +14,10 @@ floorplan and budgets are derived in `Merrittite-SLC slice design
 The block is not signed off. The figures below are of run S
 (``runs/run_s.rst``), whose whole sign-off of both revisions ran at commit
 83b3213 on the RTL of dc01e56, and its misses are listed in
-``signoff/pending``. The present commit changes the tracker's grant logic and
-the synthesis script (``runs/run_t.rst``), and has not been signed off.
+``signoff/pending``. The present RTL and synthesis script change the
+tracker's grant logic and its mapping (``runs/run_t.rst``). Run U
+(``runs/run_u.rst``) laid both revisions out from them, and neither finished
+layout meets setup, so they have not been signed off.
 
 
 Clocks

@@ -519,6 +519,28 @@ ideal clocks before the tree, and hold at FF after it.
      - 11,457 (synthesis, without macros)
      - `run_t <run_t.rst>`_
 
+   * - U, revision 1
+     - 3a2c564 (flow 6aed72d)
+     - two ECO passes, neither kept; no sign-off
+     - -66.1 (finished; -20.2 after ECO pass 2)
+     - -2.65
+     - -6.3 at FF (finished; +0.7 after ECO pass 2)
+     - 0
+     - 0 router violations
+     - not counted
+     - `run_u <run_u.rst>`_
+
+   * - U, revision 2
+     - 3a2c564 (flow 6aed72d)
+     - finished layout; ECO stage stopped in pass 1; no sign-off
+     - -133.1 (finished)
+     - -15.84
+     - -2.3 at SS (finished)
+     - 0
+     - 0 router violations
+     - not counted
+     - `run_u <run_u.rst>`_
+
 The placed layout of run 6 is in placed.png, and the final layouts
 of run S in routed.png and routed_r2.png (written by ``flow/picture.py``). From run C on, WNS and TNS are setup at SS on the final
 extracted parasitics, and hold is at both corners on the same. The W output
